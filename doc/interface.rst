@@ -9,29 +9,86 @@ register fabric and the test controller through the ports below. The
 formats in this document are fixed: the RTL, the reference model and the
 testbench all follow them.
 
+Top-level ports
+===============
+
+The ports of ``hz_top`` are listed by interface in the next table. N is
+0 to 3 on the raster and depth-stage ports and 0 to 7 on the retire
+ports. Every budget is the port's delay outside the unit, counted from
+the mean clock arrival at the port registers. Input and output delays
+are maxima, and every minimum delay is 0 ps.
+
+=====================  ===  =====  ======  =====  ========================================
+Port                   Dir  Width  Clock   Edge   Budget
+=====================  ===  =====  ======  =====  ========================================
+``rastN_valid``        in   1      clk     north  input delay 410 ps
+``rastN_data``         in   128    clk     north  input delay 410 ps
+``rastN_ready``        out  1      clk     north  output delay 455 ps, from a register
+``depthN_valid``       out  1      clk     south  output delay 455 ps
+``depthN_data``        out  128    clk     south  output delay 455 ps
+``depthN_ready``       in   1      clk     south  input delay 410 ps, into a register
+``retireN_valid``      in   1      clk     south  input delay 364 ps
+``retireN_tag``        in   24     clk     south  input delay 364 ps
+``ahb_hsel``           in   1      hclk    west   input delay 1.25 ns
+``ahb_haddr``          in   12     hclk    west   input delay 1.25 ns
+``ahb_htrans``         in   2      hclk    west   input delay 1.25 ns
+``ahb_hwrite``         in   1      hclk    west   input delay 1.25 ns
+``ahb_hsize``          in   3      hclk    west   input delay 1.25 ns
+``ahb_hwdata``         in   32     hclk    west   input delay 1.25 ns
+``ahb_hready``         in   1      hclk    west   input delay 1.25 ns
+``ahb_hrdata``         out  32     hclk    west   output delay 1.25 ns
+``ahb_hreadyout``      out  1      hclk    west   output delay 1.25 ns
+``ahb_hresp``          out  1      hclk    west   output delay 1.25 ns
+``clk``                in   1      clock   west   1.1 GHz, 909 ps
+``hclk``               in   1      clock   west   400 MHz, 2.5 ns
+``rst_n``              in   1      none    west   asynchronous, synchronized inside
+``hresetn``            in   1      none    west   asynchronous, synchronized inside
+``scan_en``            in   1      none    west   static in a mode
+``test_mode``          in   1      none    west   static in a mode
+``mbist_mode``         in   1      none    west   static in a mode
+``scan_in``            in   8      either  west   input delay 5 ns, ``shift`` mode
+``scan_out``           out  8      either  west   output delay 5 ns, ``shift`` mode
+``mbist_done``         out  1      clk     west   output delay 455 ps, from a register
+``mbist_fail``         out  1      clk     west   output delay 455 ps, from a register
+=====================  ===  =====  ======  =====  ========================================
+
+The north edge carries 520 signal pins, the south edge 720 and the west
+edge 111. The scan ports are timed in ``shift`` mode only, where both
+clocks run at 100 MHz, against the clock of the first or last flop of
+their chain.
+
 Clocks, resets and modes
 ========================
 
 The unit has two clocks and two resets, listed in the next table.
 
-================  =========  ==========  ===========================================
-Signal            Direction  Clock       Description
-================  =========  ==========  ===========================================
-``clk``           in         ...         main clock, 1.1 GHz (909 ps)
-``rst_n``         in         async       main reset, active low
-``hclk``          in         ...         AHB-Lite fabric clock, 400 MHz, asynchronous
-``hresetn``       in         async       fabric reset, active low
-================  =========  ==========  ===========================================
+================  =========  ============  ===========================================
+Signal            Direction  Timing        Description
+================  =========  ============  ===========================================
+``clk``           in         clock         main clock, 1.1 GHz (909 ps)
+``rst_n``         in         asynchronous  main reset, active low
+``hclk``          in         clock         AHB-Lite fabric clock, 400 MHz, asynchronous
+``hresetn``       in         asynchronous  fabric reset, active low
+================  =========  ============  ===========================================
 
 Each reset passes through a two-stage synchronizer in its own clock
 domain, for assertion as well as release, so every register sees a
 synchronous reset and every ready and valid output comes from a register
 or from logic behind the synchronized reset. A reset therefore takes
 effect at the second rising edge of its clock after the pin falls, and
-ends at the second rising edge after the pin rises. Each reset must be
-held low for at least four cycles of its clock with that clock running.
-When ``test_mode`` is 1 the synchronizers are bypassed and the pin drives
-the reset directly.
+ends at the second rising edge after the pin rises. ``rst_n`` must be
+held low for at least 16 cycles of ``clk`` and ``hresetn`` for at least
+4 cycles of ``hclk``, each with its clock running. The longer ``rst_n``
+lets the fabric side see every reset of ``clk``, so that a register
+transfer outstanding at that reset ends with ERROR and is not served
+again after it. When ``test_mode`` is 1 the synchronizers are bypassed
+and the pin drives the reset directly.
+
+A fragment transferred on a raster port at or before the edge at which
+the ``clk`` reset takes effect is discarded, like every other fragment in
+flight. A reset of ``clk`` alone leaves the fabric side running, and a
+reset of ``hclk`` alone leaves the traffic and every register in the
+``clk`` domain unchanged.
 
 The mode pins in the next table are static within a mode and change only
 while ``rst_n`` is asserted.
@@ -51,8 +108,11 @@ Raster input ports
 Ports ``rast0`` to ``rast3`` follow a valid and ready handshake on
 ``clk``. A fragment is transferred at a rising edge where ``rastN_valid``
 and ``rastN_ready`` are both 1. ``rastN_ready`` comes straight from a
-register. It is 0 while ``clk`` is in reset, during every table clear, in
-``mbist`` mode, and while the port's 2-entry skid buffer is full.
+register. It is 0 while ``clk`` is in reset, from the end of a reset
+until every slice has ended its clear after reset, during every table
+clear, in ``mbist`` mode, and while the port's 2-entry skid buffer is
+full. After a reset it rises within 160 cycles of ``clk`` of the reset's
+end.
 
 Fragments are ordered by the cycle of their transfer. Within one cycle a
 lower port number is older. The unit keeps this order for every pair of
@@ -114,12 +174,18 @@ row           ``{tile_y[5:1], tile_x[5:4]}``         7
 Depth-stage output ports
 ========================
 
-Ports ``depth0`` to ``depth3`` follow the same handshake on ``clk``.
-``depthN_ready`` is captured straight into a register, so a fragment can
-be transferred in the cycle after ``depthN_ready`` falls. ``depthN_valid``
-is 0 while ``clk`` is in reset. No order holds between fragments of
-different slices. Fragments of one slice leave in the order in which the
-slice tested them, but not always on the same port.
+Ports ``depth0`` to ``depth3`` run on ``clk`` with a ready latency of
+one cycle. ``depthN_ready`` is captured straight into a register, and the
+unit drives ``depthN_valid`` to 1 in a cycle only when ``depthN_ready``
+was 1 at the rising edge that began that cycle. Every cycle in which
+``depthN_valid`` is 1 transfers its fragment at the rising edge that ends
+it, so a fragment can be transferred in the cycle after ``depthN_ready``
+falls, and the depth stage must take it. ``depthN_valid`` is 0 while
+``clk`` is in reset.
+
+No order holds between fragments of different slices. Fragments of one
+slice leave in the order in which the slice tested them, at most one in
+a cycle, but not always on the same port.
 
 Output fragment
 ---------------
@@ -168,8 +234,10 @@ slice N. There is no ready. A retire releases its entry when the entry is
 valid and the tag's slice, index and generation all match. Any other
 retire (a free entry, a stale generation, a wrong slice, index or an entry
 number at or beyond ``SB_ENTRIES_PER_BANK``) changes no state and counts
-one retire error. The depth stage returns each tag exactly once, and only
-for fragments that it received.
+one retire error. A retire presented while ``clk`` is in reset is ignored
+and not counted. The depth stage returns each tag exactly once, and only
+for fragments that it received, and it retires a fragment only once its
+depth test and depth write are final for every covered pixel.
 
 AHB-Lite register port
 ======================
@@ -192,23 +260,36 @@ Register map
 
 The registers are listed in the next table. Offsets are in bytes.
 
-=================  ===============  ======  ==============================================
-Offset             Name             Access  Description
-=================  ===============  ======  ==============================================
-0x000              ``ID``           RO      0x485A0100
-0x004              ``CTRL``         RW      bit 0 ``CLEAR`` (write 1 starts a table clear,
-                                            reads as ``CLEAR_BUSY``), bit 1 ``CLEAR_FAR``
-0x008              ``STATUS``       RO      bit 0 ``CLEAR_BUSY``, bit 1 ``TABLE_READY``,
-                                            bit 2 ``MBIST_DONE``, bit 3 ``MBIST_FAIL``
-0x00C              ``MBIST_MAP``    RO      bit 4 x s + m set when macro m of slice s failed
-0x100 + 0x20 x s   ``CULLED_s``     RW      fragments culled by slice s
-0x104 + 0x20 x s   ``ACCEPTED_s``   RW      fragments trivially accepted by slice s
-0x108 + 0x20 x s   ``PASSED_s``     RW      fragments passed on by slice s
-0x10C + 0x20 x s   ``HELD_s``       RW      cycles in which slice s held a fragment
-0x110 + 0x20 x s   ``RETIRE_ERR_s`` RW      retire errors of slice s
-=================  ===============  ======  ==============================================
+=================  ================  ======  ==============================================
+Offset             Name              Access  Description
+=================  ================  ======  ==============================================
+0x000              ``ID``            RO      0x485A0100
+0x004              ``CTRL``          RW      bit 0 ``CLEAR`` (write 1 starts a table clear,
+                                             reads as ``CLEAR_BUSY``), bit 1 ``CLEAR_FAR``
+0x008              ``STATUS``        RO      bit 0 ``CLEAR_BUSY``, bit 1 ``TABLE_READY``,
+                                             bit 2 ``MBIST_DONE``, bit 3 ``MBIST_FAIL``
+0x00C              ``MBIST_MAP``     RO      bit 4 x s + m set when macro m of slice s failed
+0x100 + 0x20 x s   ``CULLED_s``      RW      fragments culled by slice s
+0x104 + 0x20 x s   ``ACCEPTED_s``    RW      fragments trivially accepted by slice s
+0x108 + 0x20 x s   ``PASSED_s``      RW      fragments passed on by slice s
+0x10C + 0x20 x s   ``HELD_s``        RW      cycles in which slice s held a fragment
+0x110 + 0x20 x s   ``RETIRE_ERR_s``  RW      retire errors of slice s
+=================  ================  ======  ==============================================
 
 Counters are 32 bits and wrap. Any write to a counter sets it to 0.
+Every fragment that a slice tests counts once, in exactly one of
+``CULLED_s``, ``ACCEPTED_s`` and ``PASSED_s``. A fragment with coverage 0
+counts as culled. ``HELD_s`` counts every cycle in which the fragment in
+S1 waits on an overlap with an owned pixel or on a full bank. Cycles in
+which it waits only for output space or for a table clear are not
+counted.
+
+A reset of ``clk`` sets ``CTRL``, ``STATUS``, ``MBIST_MAP`` and every
+counter to 0. ``TABLE_READY`` rises when every slice has ended its clear
+after reset, and it is 0 from a write of 1 to ``CLEAR`` until that clear
+ends. ``CLEAR_BUSY`` is 1 from that write until the clear ends, and it
+stays 0 during the clear after reset. A reset of ``hclk`` alone changes
+no register.
 
 Table clear
 -----------
@@ -222,6 +303,15 @@ reset always writes ``min`` = 0, since the depth buffer outside the unit
 keeps its contents across a reset of this unit. A write of 1 to
 ``CLEAR`` while a clear runs or in ``mbist`` mode is ignored.
 
+A clear uses the value of ``CLEAR_FAR`` written together with its
+``CLEAR`` bit, and a later write of ``CTRL`` during the clear changes
+``CLEAR_FAR`` for the next clear only. ``CLEAR_FAR`` may be 1 only when
+the depth buffer of the bin is cleared to the far plane after the depth
+stage has retired every fragment sent before the clear, and before any
+fragment sent after it reaches the depth stage. A clear leaves the
+ownership scoreboard alone, so fragments sent before it are retired as
+usual.
+
 Memory BIST
 ===========
 
@@ -229,7 +319,136 @@ With ``mbist_mode`` = 1 the controller runs March C- on all 32 macros
 once the clear after reset has ended, and then raises ``mbist_done``.
 ``mbist_fail`` is 1 when any macro read back a wrong word. ``mbist_done``
 and ``mbist_fail`` stay until the next reset, and ``MBIST_MAP`` gives the
-failing macros.
+failing macros. March C- makes 10 operations on each of the 128 rows, so
+the test takes about 1,300 cycles of ``clk``. A reset of ``clk`` during
+the test stops it, and the test runs again after that reset while
+``mbist_mode`` stays 1. The BIST leaves its last data background in the
+table. The mode pins change only under reset, so the clear after that
+reset restores every entry before the first fragment.
+
+Concurrent requests
+===================
+
+The next table gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free. A cycle here is
+a cycle of ``clk`` unless it names ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Two raster ports whose fragments name one slice in one cycle
+     - The older fragment (the earlier transfer, or the lower port
+       within one cycle) goes to the slice, and the other waits at
+       least one cycle. A slice is granted only to the oldest waiting
+       fragment that names it, and only when that fragment is at the
+       head of its port's skid buffer, so a younger fragment on another
+       port waits behind an older one that is not yet at its head.
+   * - Back-to-back fragments on one tile with a common pixel
+     - The younger fragment is held in S1 until the older one is
+       released, by its retire or by its cull in S4. It then leaves S1
+       in the cycle after the release and is tested against the entry
+       that includes the older fragment's update.
+   * - Back-to-back fragments on one tile with no common pixel
+     - The younger fragment is not held. It is tested in the next cycle
+       against the entry updated by the older one, which same-tile
+       forwarding supplies before the older write reaches the macro.
+   * - A fragment on a bank whose entries are all valid
+     - The fragment is held in S1 until a retire or cull frees an entry
+       of that bank. Fragments behind it in the slice wait as well.
+   * - A retire and an allocation of one entry in one cycle
+     - The entry is free at the start of the cycle, so the retire does
+       not match. It counts one retire error and the allocation
+       proceeds.
+   * - A cull release and a retire of different entries in one cycle
+     - Both entries are released.
+   * - A cull release and a retire of the same entry in one cycle
+     - Only a retire that breaks the retire rule can do this. The
+       retire matches, counts no error, and the entry is free from the
+       next cycle.
+   * - A retire of a free entry, of a stale generation, or with a tag
+       of another slice
+     - No state changes and one retire error is counted in the slice
+       that owns the retire port.
+   * - A retire while ``clk`` is in reset
+     - Ignored and not counted.
+   * - A read and a write of one macro row in one cycle
+     - The read returns the old word. Same-tile forwarding supplies the
+       written value to the fragment that read, so the tile test always
+       sees every earlier update.
+   * - An AHB clear against traffic
+     - Every fragment transferred on a raster port before
+       ``rastN_ready`` falls for the clear is tested against the old
+       table and updates it. No fragment is transferred during the
+       clear, and every later fragment sees the cleared table. The
+       ``CTRL`` write reaches the ``clk`` domain before its AHB
+       response, so every fragment transferred after that response sees
+       the cleared table.
+   * - A retire during an AHB clear
+     - Served as usual. The clear changes the table and not the
+       ownership scoreboard.
+   * - A write of 1 to ``CLEAR`` while a clear runs
+     - Ignored. ``CLEAR_BUSY`` stays 1 until the running clear ends.
+   * - A write of 1 to ``CLEAR`` during the clear after reset
+     - Ignored, as during any clear. ``TABLE_READY`` is 0 until the
+       clear after reset has ended, and software waits for it before
+       it starts a clear.
+   * - An AHB write of a counter and an event of that counter in one
+       cycle
+     - The write sets the counter to 0 and the event of that cycle is
+       not counted. Where that cycle falls against the AHB transfer is
+       free within the crossing's latency.
+   * - An AHB transfer while ``clk`` is in reset, or one outstanding
+       when ``clk`` enters reset
+     - ERROR response, no effect.
+   * - ``hresetn`` asserted during an AHB transfer
+     - The transfer is abandoned without a response. A write may have
+       taken effect.
+   * - BIST against traffic
+     - In ``mbist`` mode no raster port accepts a fragment, so no
+       fragment meets the test. A write of 1 to ``CLEAR`` is ignored,
+       and a retire counts one retire error, since no fragment is in
+       flight.
+   * - Two depth ports and one slice's landing buffer in one cycle
+     - At most one fragment of a slice leaves in a cycle. The order
+       among slices on the depth ports is free.
+   * - A ``clk`` reset while fragments are in flight
+     - Every fragment transferred up to the edge at which the reset
+       takes effect is discarded, and every scoreboard entry is freed.
+       The depth stage discards or retires every fragment that it
+       received before the reset, and ``rst_n`` is released only after
+       that.
+
+The next table gives what each port does in the first cycle after each
+reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - First cycle after the reset ends
+   * - ``rastN`` after ``rst_n``
+     - ``rastN_ready`` is 0, and a fragment offered is not
+       transferred. The ready rises once every slice has ended its clear
+       after reset and returned its credits.
+   * - ``depthN`` after ``rst_n``
+     - ``depthN_valid`` is 0. ``depthN_ready`` is sampled as usual.
+   * - ``retireN`` after ``rst_n``
+     - A retire is taken. No entry is valid, so it counts one retire
+       error (it breaks the retire rule).
+   * - AHB after ``rst_n``
+     - A transfer that starts in the first 3 cycles of ``hclk`` after
+       the ``clk`` reset ends may get either ERROR with no effect, or
+       OKAY with its effect. Later transfers are served.
+   * - AHB after ``hresetn``
+     - A transfer whose address phase falls in the two cycles after
+       ``hresetn`` rises, while the synchronized reset is still
+       asserted, is captured and served once that reset ends. A
+       transfer in the first cycle after the synchronized reset ends is
+       served as usual.
 
 Slice ports
 ===========
@@ -254,7 +473,8 @@ Port                  Dir    Width  Description
 ``retire_tag``        in     24     retire tag
 ``ctl_slice_id``      in     3      this slice's number, tied by the top
 ``ctl_clear``         in     1      one-cycle pulse starting a table clear
-``ctl_clear_far``     in     1      value of ``CTRL.CLEAR_FAR``
+``ctl_clear_far``     in     1      ``CLEAR_FAR`` of this clear, held from
+                                    ``ctl_clear`` to ``evt_clear_done``
 ``evt_culled``        out    1      one fragment culled
 ``evt_accepted``      out    1      one fragment trivially accepted
 ``evt_passed``        out    1      one fragment passed on
