@@ -1,0 +1,145 @@
+// ============================================================================
+// hz_ahb_slave.sv
+// AHB-Lite slave bridging to the register block
+// ============================================================================
+
+module hz_ahb_slave (
+  input  logic        hclk,
+  input  logic        reset,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  // SEQ and NONSEQ are served alike, and only CTRL keeps written bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,
+  input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic        request,
+  output logic [11:0] request_address,
+  output logic        request_write,
+  output logic [1:0]  request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error,
+  input  logic        main_reset
+);
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE    = 3'd0,
+    PHASE_HELD    = 3'd1,
+    PHASE_START   = 3'd2,
+    PHASE_REQUEST = 3'd3,
+    PHASE_ERROR   = 3'd4
+  } phase_t;
+
+  localparam logic [2:0] SIZE_WORD = 3'b010;
+
+  phase_t     phase;
+  logic       capture;
+  logic       size_word;
+  logic       acknowledge_sync;
+  logic       main_reset_sync;
+
+  // --------------------------------------------------------------------------
+  // Crossings from the clk domain
+  // --------------------------------------------------------------------------
+  // Neither synchronizer is reset, so after a reset of hclk alone the slave
+  // still sees an acknowledge that the register block has not yet dropped.
+  hz_sync u_acknowledge_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_sync)
+  );
+
+  hz_sync u_main_reset_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (main_reset),
+    .sync_out (main_reset_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Address phase
+  // --------------------------------------------------------------------------
+  assign capture = ahb_hsel & ahb_htrans[1] & ahb_hready;
+
+  always_ff @(posedge hclk) begin
+    if (capture) begin
+      request_address <= ahb_haddr;
+      request_write   <= ahb_hwrite;
+      size_word       <= ahb_hsize == SIZE_WORD;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Data phase
+  // --------------------------------------------------------------------------
+  // A transfer captured in the cycles after hresetn rises, while the
+  // synchronized reset is still asserted, waits in PHASE_HELD and is served
+  // once that reset ends. Capture wins over reset, and reset leaves a held
+  // transfer alone.
+  always_ff @(posedge hclk) begin
+    if (capture) begin
+      phase         <= reset ? PHASE_HELD : PHASE_START;
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp     <= 1'b0;
+    end else if (reset) begin
+      if (phase == PHASE_HELD) begin
+        phase <= PHASE_HELD;
+      end else begin
+        phase         <= PHASE_IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp     <= 1'b0;
+        request       <= 1'b0;
+      end
+    end else begin
+      case (phase)
+        PHASE_HELD,
+        PHASE_START: begin
+          if (!size_word || main_reset_sync) begin
+            ahb_hresp <= 1'b1;
+            phase     <= PHASE_ERROR;
+          end else if (!acknowledge_sync) begin
+            request       <= 1'b1;
+            request_wdata <= ahb_hwdata[1:0];
+            phase         <= PHASE_REQUEST;
+          end
+        end
+        PHASE_REQUEST: begin
+          if (main_reset_sync) begin
+            request   <= 1'b0;
+            ahb_hresp <= 1'b1;
+            phase     <= PHASE_ERROR;
+          end else if (acknowledge_sync) begin
+            request    <= 1'b0;
+            ahb_hrdata <= response_rdata;
+            if (response_error) begin
+              ahb_hresp <= 1'b1;
+              phase     <= PHASE_ERROR;
+            end else begin
+              ahb_hreadyout <= 1'b1;
+              phase         <= PHASE_IDLE;
+            end
+          end
+        end
+        PHASE_ERROR: begin
+          ahb_hreadyout <= 1'b1;
+          phase         <= PHASE_IDLE;
+        end
+        // Idle, and the second cycle of an ERROR response
+        default: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp     <= 1'b0;
+          phase         <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

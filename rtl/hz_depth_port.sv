@@ -1,0 +1,82 @@
+// ============================================================================
+// hz_depth_port.sv
+// South depth port output register and skid
+// ============================================================================
+
+module hz_depth_port
+  import hz_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     arrive_valid,
+  input  logic [FRAGMENT_BITS-1:0] arrive_data,
+  output logic                     space,
+  output logic                     out_valid,
+  output logic [FRAGMENT_BITS-1:0] out_data,
+  input  logic                     out_ready
+);
+
+  logic                            ready_registered;
+  logic                            load_output;
+  logic                            skid_load;
+  logic                            skid_valid;
+  logic                            skid_valid_next;
+  logic [FRAGMENT_BITS-1:0]        skid_data;
+  logic                            output_clk;
+  logic                            skid_clk;
+
+  // --------------------------------------------------------------------------
+  // Flow control
+  // --------------------------------------------------------------------------
+  // out_ready goes straight into a register, so out_valid in one cycle
+  // follows out_ready at the edge before, and every cycle with out_valid is
+  // a transfer. The skid entry takes the fragment that is already on its
+  // way when ready falls.
+  assign load_output     = ready_registered & (skid_valid | arrive_valid);
+  assign skid_load       = arrive_valid & (skid_valid == load_output);
+  assign skid_valid_next = skid_load | (skid_valid & ~load_output);
+
+  // A fragment selected now arrives in two cycles, when ready may be low
+  assign space = ~skid_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_registered <= 1'b0;
+      skid_valid       <= 1'b0;
+      out_valid        <= 1'b0;
+    end else begin
+      ready_registered <= out_ready;
+      skid_valid       <= skid_valid_next;
+      out_valid        <= load_output;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  hz_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (load_output),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_data <= skid_valid ? skid_data : arrive_data;
+  end
+
+  hz_clock_gate u_skid_clock_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= arrive_data;
+  end
+
+endmodule
