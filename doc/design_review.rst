@@ -99,8 +99,8 @@ are serious and R9 to R13 minor.
        depth stage takes more than about 12 cycles.
      - serious
      - The bank is ``tile_x[3:2] ^ tile_y[2:1]``. The specification
-       states the supported retire latency (allocation to release under
-       96 cycles) and the testbench retires 64 cycles after acceptance.
+       states the supported retire latency, 56 cycles from the depth
+       port, and the testbench retires 56 cycles after the transfer.
      - ``test=strip``
      - open
    * - R8

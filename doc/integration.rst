@@ -119,7 +119,7 @@ retire, so the depth stage must keep the following rules.
 * A fragment is retired only once its depth test and depth write are
   final for every covered pixel, so that any later fragment on those
   pixels sees them.
-* For full rate the depth stage retires each fragment within 64 cycles
+* For full rate the depth stage retires each fragment within 56 cycles
   of accepting it. A longer latency lowers the rate once a scoreboard
   bank runs out of free entries.
 

@@ -718,15 +718,22 @@ Retire latency
 --------------
 
 A slice that allocates 0.5 entries per cycle, each held for L cycles,
-has 0.5 x L entries in use on average, so its 48 entries sustain full
-rate while the time L from allocation to release stays under 96
-cycles. The vertical
-strip of finding R7 spreads over all four banks by the bank hash, so
-the same bound holds for each bank of 12 entries at 0.125 fragments per
-cycle. The sustained run and the strip run use a depth-stage model that
-retires each fragment 64 cycles after the depth port accepts it. The
-path from allocation to release then takes the cycles in the next
-table, with R the stages on the slice's output and retire paths.
+has 0.5 x L entries in use on average, so its 48 entries would sustain
+full rate while the time L from allocation to release stays under 96
+cycles. That bound assumes an even spread over the four banks. The
+bank hash spreads a vertical strip (design review, finding R7) and a
+row of tiles evenly, but the rasterizer sends the four quads of a tile
+back to back, and where one band of tile rows hands over to the next
+the hash gives one bank twice in a row. A count of that traversal needs
+up to 15 live entries in one bank at 77 cycles from allocation to
+release, against 12.
+
+The supported retire latency is therefore 56 cycles from the transfer
+at the depth port to the retire. The sustained run and the strip run
+use a depth-stage model that retires each fragment 56 cycles after the
+transfer. The path from allocation to release then takes the cycles in
+the next table, with R the stages on the slice's output and retire
+paths.
 
 ===========================================  ==========
 Step                                         Cycles
@@ -735,17 +742,16 @@ S2, S3 and S4                                3
 Output queue to output port register         1
 Output spine stages                          R
 Landing buffer, depth port register          2
-Acceptance at the depth port                 1
-Depth stage model                            64
+Transfer at the depth port                   1
+Depth stage model                            56
 Retire spine stages                          R
 Slice retire register and release            2
-Total                                        73 + 2R
+Total                                        65 + 2R
 ===========================================  ==========
 
-This gives 77 cycles in rows 0 and 1 and 75 in rows 2 and 3, which
-leaves 19 cycles for queueing below the bound of 96, and an average of
-about 9.6 entries in use in each bank of 12. The counts are plan
-estimates until the RTL fixes each stage.
+This gives 69 cycles in rows 0 and 1 and 67 in rows 2 and 3. A longer
+retire latency lowers the rate only where a bank fills. The sustained
+run at a retire latency of 64 measured 3.981 fragments per cycle.
 
 Throughput
 ----------
@@ -921,7 +927,7 @@ Run                       Content
                           cycle after it
 ``test=reset_fabric``     an ``hclk`` reset in mid-traffic and an AHB write in the
                           first cycle after it
-``test=strip``            a vertical strip of tiles at a retire latency of 64
+``test=strip``            a vertical strip of tiles at a retire latency of 56
 ``test=sustained``        four ports, four different slices per cycle, retires
                           after 64 cycles, gives the throughput figure and the
                           activity for power

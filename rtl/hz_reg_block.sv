@@ -199,7 +199,8 @@ module hz_reg_block
   // Table clear
   // --------------------------------------------------------------------------
   // After reset the slices clear their tables on their own, so the block
-  // starts in CLEAR_WAIT. An AHB clear first waits until no raster ready is
+  // starts in CLEAR_WAIT. The slices take the CLEAR_FAR value written with
+  // CLEAR, so a later CTRL write during the clear does not change it. An AHB clear first waits until no raster ready is
   // up, the skid buffers are empty and every input FIFO credit is home.
   assign clear_start = (clear_phase == CLEAR_DRAIN) & drained;
 
@@ -213,15 +214,15 @@ module hz_reg_block
       slice_clear_far <= 1'b0;
     end else begin
       slice_clear     <= clear_start;
-      slice_clear_far <= clear_far;
       if (control_write) begin
         clear_far <= request_wdata[1];
       end
       case (clear_phase)
         CLEAR_IDLE: begin
           if (control_write && request_wdata[0] && !mbist_mode) begin
-            clear_busy  <= 1'b1;
-            clear_phase <= CLEAR_DRAIN;
+            clear_busy      <= 1'b1;
+            clear_phase     <= CLEAR_DRAIN;
+            slice_clear_far <= request_wdata[1];
           end
         end
         CLEAR_DRAIN: begin
