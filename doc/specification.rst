@@ -929,7 +929,7 @@ Run                       Content
                           first cycle after it
 ``test=strip``            a vertical strip of tiles at a retire latency of 56
 ``test=sustained``        four ports, four different slices per cycle, retires
-                          after 64 cycles, gives the throughput figure and the
+                          after 56 cycles, gives the throughput figure and the
                           activity for power
 ``test=random``           uniformly random slices and tiles, reports its
                           throughput
@@ -949,3 +949,46 @@ FIFO head check, the registered hold, allocation, release and
 forwarding, and only the stalls and bypasses stated here. Both check
 ownership, data, order and deadlock at the smallest size at which
 requests collide.
+
+The models settled the rules in the next table, which the sections
+above state and the RTL follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Model result
+   * - The crossbar compares the ages of every skid entry that names a
+       slice, not only the port heads.
+     - With heads only, ``messages.m`` finds a slice receiving a
+       fragment ahead of an older one (``test=order``).
+   * - The FIFO head is checked against the fragment that allocates in
+       S1 in the same cycle.
+     - Without it, ``pipeline.m`` finds two valid entries on one pixel
+       four cycles after reset, the case of finding R1
+       (``test=overlap``).
+   * - A release in the check cycle clears its bit before the match
+       vector is registered.
+     - Without it, a hold bit names a free entry and the slice never
+       drains.
+   * - Forwarding compares the whole tile index, the S4 register wins
+       over the last written entry, and that wins over the macro read.
+     - Each other choice lets S3 update a stale entry. The priority
+       needs a tile with three pixels and three entries, so
+       ``pipeline.m`` also runs at that size.
+   * - An entry released in a cycle is free for allocation from the next
+       cycle, and S1 leaves on its registered vector only.
+     - Checked as built. Allocation in the release cycle also passed.
+   * - A zero-coverage fragment takes an entry, is released in S4 and
+       never holds another fragment.
+     - Checked as built.
+   * - A retire compares slice, index and generation. A tag exactly 64
+       allocations old still matches, so the depth stage must return
+       each tag once.
+     - Without the generation compare, a stale retire releases a live
+       entry (``test=retire_errors``).
+
+What each model leaves out is listed in the Oxpecker-HZ ordering models
+note, section 5.
+
