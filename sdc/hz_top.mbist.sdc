@@ -1,0 +1,123 @@
+# ============================================================================
+# hz_top.mbist.sdc
+# Top constraints, memory BIST mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 909  [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold  8  [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Memory BIST runs with scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# Memory BIST keeps the reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
+# Memory BIST mode runs March C- on every macro after reset
+set_case_analysis 1 [get_ports mbist_mode]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Clocks and resets
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk rst_n hclk hresetn}]
+
+# Raster inputs, north
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {rast*_valid rast*_data*}]
+set_load         5                           [get_ports rast*_ready]
+
+# Depth-stage outputs, south
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports depth*_ready]
+set_load         5                           [get_ports {depth*_valid depth*_data*}]
+
+# Retire inputs, south
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {retire*_valid retire*_tag*}]
+
+# AHB-Lite, west
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_load         5                           [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# Test, west
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {scan_en test_mode scan_in* mbist_mode}]
+set_load         5                           [get_ports {scan_out* mbist_done mbist_fail}]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside        [at_mean_arrival clk]
+set fabric_outside [at_mean_arrival hclk]
+
+# Raster inputs, north
+set_input_delay  {*}$outside -max 410 [get_ports {rast*_valid rast*_data*}]
+set_input_delay  {*}$outside -min 0   [get_ports {rast*_valid rast*_data*}]
+set_output_delay {*}$outside -max 455 [get_ports rast*_ready]
+set_output_delay {*}$outside -min 0   [get_ports rast*_ready]
+
+# Depth-stage outputs, south
+set_output_delay {*}$outside -max 455 [get_ports {depth*_valid depth*_data*}]
+set_output_delay {*}$outside -min 0   [get_ports {depth*_valid depth*_data*}]
+set_input_delay  {*}$outside -max 410 [get_ports depth*_ready]
+set_input_delay  {*}$outside -min 0   [get_ports depth*_ready]
+
+# Retire inputs, south
+set_input_delay  {*}$outside -max 364 [get_ports {retire*_valid retire*_tag*}]
+set_input_delay  {*}$outside -min 0   [get_ports {retire*_valid retire*_tag*}]
+
+# AHB-Lite, west
+set_input_delay  {*}$fabric_outside -max 1250 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay  {*}$fabric_outside -min 0    [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$fabric_outside -max 1250 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric_outside -min 0    [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+
+# Test, west
+set_input_delay  {*}$outside -max 455 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$outside -max 455 [get_ports {scan_out* mbist_done mbist_fail}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out* mbist_done mbist_fail}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# rst_n enters hz_sync in the clk domain, so it is bounded by one clk cycle
+set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+# rst_n is asynchronous to clk, so no hold check applies
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn enters hz_sync in the hclk domain, so it is bounded by one hclk cycle
+set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
+# hresetn is asynchronous to hclk, so no hold check applies
+set_false_path -hold -from [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# ----------------------------------------------------------------------------
+# The AHB request reaches clk only through hz_sync, and the address and write
+# data hold still while the request is up, so each path is bounded by one clk
+# cycle instead of being timed between unrelated edges.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks hclk] -to [get_clocks clk]
+# Unrelated edges leave no hold relation from hclk to clk
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# The acknowledge and the clk reset state reach hclk only through hz_sync,
+# and the read data and response hold still while the acknowledge is up, so
+# each path is bounded by one clk cycle, the shorter of the two.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks hclk]
+# Unrelated edges leave no hold relation from clk to hclk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
