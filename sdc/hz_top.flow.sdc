@@ -105,13 +105,15 @@ set_false_path -hold -from [get_ports hresetn]
 # ----------------------------------------------------------------------------
 # scan_en and test_mode stay free here, so that the shift paths into the scan
 # inputs are timed and get hold repair, and mbist_mode stays free so that the
-# BIST paths are repaired as well. Each changes only between modes, so its
-# paths are bounded by one clk cycle with no hold check. The zero input delay
-# gives their paths a clock, without which the flow's timer counts every scan
-# enable as an unconstrained endpoint.
+# BIST paths are repaired as well. The zero input delay gives their paths a
+# clock, without which the flow's timer counts every scan enable as an
+# unconstrained endpoint.
 set_input_delay -clock clk 0 [get_ports {scan_en test_mode mbist_mode}]
-# Mode pins change only between modes, so one cycle bounds them
-set_max_delay -ignore_clock_latency 909 -from [get_ports {scan_en test_mode mbist_mode}]
+# scan_en switches only between shift and capture at the 100 MHz test clock,
+# and test_mode and mbist_mode change only while rst_n is held low for at
+# least 16 cycles, so half the 10 ns test cycle bounds their paths across the
+# top and its eight slices
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_en test_mode mbist_mode}]
 # Mode pins are static while any register samples them
 set_false_path -hold -from [get_ports {scan_en test_mode mbist_mode}]
 

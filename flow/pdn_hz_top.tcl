@@ -1,0 +1,81 @@
+# ============================================================================
+# pdn_hz_top.tcl
+# Top power mesh from bumps to slice pins
+# ============================================================================
+
+source flow/setup.tcl
+
+read_design $out_dir/2_floorplan.odb
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Mesh
+# ----------------------------------------------------------------------------
+# M8 and M9 carry each rail every 25 um, so that each 50 um bump of the
+# array stands on a strap of its own net. M7 straps every 10.8 um join the
+# mesh to the top's rails and to the slices' M6 pins, and stop at the
+# notches' M7 obstructions.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The default via arrays break the deck's cut spacing on V8.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# The default via arrays between M6 and M7 stand 34 nm apart, where the
+# deck asks for 45.
+define_pdn_grid -name slices -macro -cells hz_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Each rail's bumps form a 50 um array on every other M9 strap of the rail,
+# the VSS array 25 um north of the VDD one. Sign-off feeds each rail at
+# points every 4 um along the strap under each 16 um bump.
+set die        [$block getDieArea]
+set file [open $out_dir/reports/power_sources.toml w]
+puts $file "# Bump feed points for the \[power\] table, written by flow/pdn_hz_top.tcl"
+foreach {net first_y} {VDD 25.0 VSS 50.0} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  set points {}
+  foreach x [lmap {even odd} $straps {set even}] {
+    for {set y $first_y} {$y + 8.0 <= [$die yMax] / double($dbu)} {set y [expr {$y + 50.0}]} {
+      foreach offset {-6.0 -2.0 2.0 6.0} {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      }
+    }
+  }
+  puts $file "sources.$net = \[[join $points {, }]\]"
+}
+close $file
+
+write_db $out_dir/3_pdn.odb
