@@ -82,21 +82,33 @@ module hz_ahb_slave (
   // --------------------------------------------------------------------------
   // A transfer captured in the cycles after hresetn rises, while the
   // synchronized reset is still asserted, waits in PHASE_HELD and is served
-  // once that reset ends. Capture wins over reset, and reset leaves a held
-  // transfer alone.
+  // once that reset ends. Capture wins over reset. A held transfer outlives
+  // only the reset edge right after its capture, which covers a
+  // synchronizer that resolves a cycle late, so a held state that the
+  // registers power up in is cleared by every reset of four cycles or more.
+  logic captured_last;
+
+  always_ff @(posedge hclk) begin
+    captured_last <= capture;
+  end
+
   always_ff @(posedge hclk) begin
     if (capture) begin
       phase         <= reset ? PHASE_HELD : PHASE_START;
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
+      if (reset) begin
+        request <= 1'b0;
+      end
     end else if (reset) begin
-      if (phase == PHASE_HELD) begin
-        phase <= PHASE_HELD;
+      request <= 1'b0;
+      if (phase == PHASE_HELD && captured_last) begin
+        ahb_hreadyout <= 1'b0;
+        ahb_hresp     <= 1'b0;
       end else begin
         phase         <= PHASE_IDLE;
         ahb_hreadyout <= 1'b1;
         ahb_hresp     <= 1'b0;
-        request       <= 1'b0;
       end
     end else begin
       case (phase)

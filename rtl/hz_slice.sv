@@ -6,7 +6,7 @@
 module hz_slice
   import hz_pkg::*;
 #(
-  parameter int SB_ENTRIES_PER_BANK = 12
+  parameter int SB_ENTRIES_PER_BANK = 16
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -20,7 +20,7 @@ package hz_reference_pkg;
   localparam logic [31:0] ID_VALUE            = 32'h485A_0100;
 
   // The top never overrides the slice's default, so the bench uses it too.
-  localparam int          SB_ENTRIES_PER_BANK = 12;
+  localparam int          SB_ENTRIES_PER_BANK = 16;
 
   // ==========================================================================
   // Formats
@@ -419,12 +419,15 @@ package hz_reference_pkg;
     longint       culls_total;
     longint       accepts_total;
     longint       passes_total;
+    int           generation    [SLICES][BANKS][16];
+    longint       generations_checked;
     arrival_t     arrivals      [$];
     string        messages      [$];
 
     function new();
-      table_model = new();
-      next_serial = 0;
+      table_model         = new();
+      next_serial         = 0;
+      generations_checked = 0;
       reset_unit();
     endfunction
 
@@ -444,6 +447,7 @@ package hz_reference_pkg;
         for (int b = 0; b < BANKS; b++) begin
           for (int e = 0; e < 16; e++) begin
             holder[s][b][e].valid = 1'b0;
+            generation[s][b][e]   = 0;
           end
         end
       end
@@ -495,11 +499,19 @@ package hz_reference_pkg;
         if (result == RESULT_CULL) begin
           culled[slice]++;
           culls_total++;
+          forget_generations(slice, int'(tile_bank(record.fragment.tile_x, record.fragment.tile_y)));
           continue;
         end
         return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // A culled fragment took an entry of its bank that no output names.
+    function void forget_generations(int slice, int bank);
+      for (int e = 0; e < 16; e++) begin
+        generation[slice][bank][e] = -1;
+      end
     endfunction
 
     // Position of the first queued fragment of the slice that the output names
@@ -587,6 +599,19 @@ package hz_reference_pkg;
                                      port, slice, tag.bank, tag.entry,
                                      holder[slice][tag.bank][tag.entry].serial, describe_output(seen)));
       end
+
+      // Each allocation since reset adds one to the entry's generation
+      if (generation[slice][tag.bank][tag.entry] >= 0) begin
+        logic [5:0] expected_generation;
+        expected_generation = 6'(generation[slice][tag.bank][tag.entry] + 1);
+        generations_checked++;
+        if (tag.generation != expected_generation) begin
+          messages.push_back($sformatf("depth%0d: entry s%0d b%0d e%0d generation %0d, expected %0d: %s",
+                                       port, slice, tag.bank, tag.entry, tag.generation,
+                                       expected_generation, describe_output(seen)));
+        end
+      end
+      generation[slice][tag.bank][tag.entry] = int'(tag.generation);
 
       // Pixel ownership and order
       begin

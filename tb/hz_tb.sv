@@ -12,8 +12,10 @@ module hz_tb;
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
+  localparam real HCLK_PERIOD_NS = 2.5;
+
   real          period_ns      = 0.909;
-  real          hclk_period_ns = 2.5;
+  real          hclk_period_ns = HCLK_PERIOD_NS;
   logic         clk            = 1'b0;
   logic         hclk           = 1'b0;
   logic         rst_n          = 1'b0;
@@ -369,10 +371,11 @@ module hz_tb;
 
     // Depth-stage arrivals. The unit registers depthN_ready, so a fragment may
     // still arrive in the cycle after the one in which ready was low, and
-    // every valid is taken.
+    // every valid is taken. Nothing is judged before the first reset has
+    // reached the output registers, since they power up at random.
     for (int p = 0; p < DEPTH_PORTS; p++) begin
-      if (depth_valid[p]) begin
-        if (main_checks && !ready_sampled_last[p] && !ready_sampled_before[p]) begin
+      if (main_checks && depth_valid[p]) begin
+        if (!ready_sampled_last[p] && !ready_sampled_before[p]) begin
           fail($sformatf("depth%0d_valid with depth%0d_ready low at the two previous edges", p, p));
         end
         seen.push_back(output_t'(depth_data[p]));
@@ -1099,6 +1102,9 @@ module hz_tb;
   // ==========================================================================
   // Test: overlap
   // ==========================================================================
+  localparam int FULL_BANK_CYCLES   = 16500;
+  localparam int HELD_MARGIN_CYCLES = 16;
+
   task automatic test_overlap();
     fragment_t   a;
     fragment_t   b;
@@ -1136,7 +1142,9 @@ module hz_tb;
     expect_after_retire(b, a, "R1 two ports");
     wait_idle();
 
-    // Full bank: eleven of twelve entries of slice 1 bank 0 stay valid
+    // Full bank: eleven of twelve entries of slice 1 bank 0 stay valid. The
+    // hold lasts past 16384 cycles, so HELD_1 carries into bit 14.
+    expect_write_ok(counter_address(REGISTER_HELD, 1), 32'h0, "HELD_1");
     retire_hold[1] = 1'b1;
     for (int n = 0; n < SB_ENTRIES_PER_BANK - 1; n++) begin
       bank_fill.push_back(tile_fragment(1, int'(bank_tile_index(1, 0, n)), 0, 0, 0, 4'hF, 0, flat(24'h200000)));
@@ -1150,7 +1158,7 @@ module hz_tb;
     send(0, x);
     send(0, y);
     wait_arrived(x, 1000);
-    wait_cycles(150);
+    wait_cycles(FULL_BANK_CYCLES);
     if (arrive_cycle.exists(id_of(y))) begin
       fail("full bank: second fragment left S1 with its bank full");
     end
@@ -1164,10 +1172,6 @@ module hz_tb;
       fail($sformatf("full bank: last free entry expected %0d, got %0d", SB_ENTRIES_PER_BANK - 1,
                      arrive_output[id_of(x)].tag.entry));
     end
-    read_counter(REGISTER_HELD, 1, held);
-    if (held < 100) begin
-      fail($sformatf("full bank: HELD_1 is %0d after 150 held cycles", held));
-    end
     retire_hold[1] = 1'b0;
     wait_arrived(y, 1000);
     if (arrive_cycle.exists(id_of(y)) && arrive_output[id_of(y)].tag.entry != 4'd0) begin
@@ -1175,6 +1179,19 @@ module hz_tb;
                      arrive_output[id_of(y)].tag.entry));
     end
     expect_after_retire(y, bank_fill[0], "full bank");
+
+    // Only y waited in slice 1, from S1 until the release of entry 0
+    if (arrive_cycle.exists(id_of(y)) && retire_cycle.exists(id_of(bank_fill[0]))) begin
+      longint most;
+      longint least;
+      read_counter(REGISTER_HELD, 1, held);
+      most  = arrive_cycle[id_of(y)] - accept_cycle[id_of(y)];
+      least = retire_cycle[id_of(bank_fill[0])] - accept_cycle[id_of(y)] - HELD_MARGIN_CYCLES;
+      $display("overlap: HELD_1 %0d, held between %0d and %0d cycles", held, least, most);
+      if (longint'(held) < least || longint'(held) > most) begin
+        fail($sformatf("full bank: HELD_1 is %0d, expected %0d to %0d", held, least, most));
+      end
+    end
     wait_idle();
 
     // Release landing in the cycle of the overlap check: sweep the gap
@@ -1372,7 +1389,121 @@ module hz_tb;
     foreach (cases[i]) begin
       expect_result(cases[i], results[i], names[i]);
     end
+    bound_sweep();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Depth-bound sweep
+  // ==========================================================================
+  // Each plane is tested on four far-cleared tiles of one slice whose entries
+  // are first set to its own bounds, so that an error of one 16-bit step in
+  // fmin or fmax changes the result. A full flat fragment at Z leaves max =
+  // min = Z, and then the plane passes at Z = fmin, is culled at Z = fmin - 1,
+  // is accepted at Z = fmax + 1 and passes at Z = fmax.
+  localparam int SWEEP_PLANES = 960;
+
+  typedef struct {
+    int rate_x;
+    int rate_y;
+    int pos_x;
+    int pos_y;
+    int coverage;
+    int zwrite;
+    int z0;
+    int dzdx;
+    int dzdy;
+  } sweep_plane_t;
+
+  function automatic int sweep_slope(int sign);
+    int magnitude;
+    if (sign == 0) begin
+      return 0;
+    end
+    case (rng.below(4))
+      0:       magnitude = rng.range(1, 255);
+      1:       magnitude = rng.range(256, 65535);
+      2:       magnitude = rng.range(65536, 2097151);
+      default: magnitude = rng.range(2097152, 8388607);
+    endcase
+    if (sign < 0 && rng.chance(3)) begin
+      return -8388608;
+    end
+    return sign < 0 ? -magnitude : magnitude;
+  endfunction
+
+  function automatic int sweep_depth();
+    case (rng.below(4))
+      0:       return rng.range(0, 24'h03FFFF);
+      1:       return rng.range(24'hFC0000, 24'hFFFFFF);
+      default: return rng.range(0, 24'hFFFFFF);
+    endcase
+  endfunction
+
+  function automatic fragment_t sweep_fragment(sweep_plane_t plane, int slice, int index);
+    return new_fragment(int'(index_tile_x(3'(slice), 9'(index))), int'(index_tile_y(3'(slice), 9'(index))),
+                        plane.rate_x, plane.rate_y, plane.pos_x, plane.pos_y, plane.coverage, plane.zwrite,
+                        plane.z0, plane.dzdx, plane.dzdy);
+  endfunction
+
+  // Tile indices from 32 up, which the cases above leave alone
+  task automatic bound_sweep();
+    sweep_plane_t planes   [SWEEP_PLANES];
+    int           bound    [SWEEP_PLANES][4];
+    fragment_t    tests    [$];
+    result_e      expected [$];
+    int           sent;
+
+    // Rates and coverages in turn, and every pair of slope signs
+    for (int j = 0; j < SWEEP_PLANES; j++) begin
+      fragment_t   probe;
+      logic [15:0] low;
+      logic [15:0] high;
+      planes[j].rate_x   = (j / 15) % 2;
+      planes[j].rate_y   = (j / 30) % 2;
+      planes[j].pos_x    = rng.below(2);
+      planes[j].pos_y    = rng.below(2);
+      planes[j].coverage = 1 + j % 15;
+      planes[j].zwrite   = rng.below(2);
+      planes[j].z0       = sweep_depth();
+      planes[j].dzdx     = sweep_slope((j / 60) % 3 - 1);
+      planes[j].dzdy     = sweep_slope((j / 180) % 3 - 1);
+      probe = sweep_fragment(planes[j], 0, 0);
+      depth_bounds(probe, low, high);
+      bound[j] = '{int'(low), int'(low) - 1, int'(high) + 1, int'(high)};
+    end
+
+    // Entries at the bounds, the slices taking turns
+    sent = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < SWEEP_PLANES; j++) begin
+        if (bound[j][k] >= 0 && bound[j][k] <= 16'hFFFF) begin
+          send(sent % RASTER_PORTS,
+               tile_fragment(j % SLICES, 32 + 4 * (j / SLICES) + k, 1, 1, 0, 4'hF, 1,
+                             flat(256 * bound[j][k] + rng.below(256))));
+          sent++;
+        end
+      end
+    end
+
+    // The planes themselves
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < SWEEP_PLANES; j++) begin
+        if (bound[j][k] >= 0 && bound[j][k] <= 16'hFFFF) begin
+          result_e outcome [4] = '{RESULT_PASS, RESULT_CULL, RESULT_ACCEPT, RESULT_PASS};
+          tests.push_back(sweep_fragment(planes[j], j % SLICES, 32 + 4 * (j / SLICES) + k));
+          expected.push_back(outcome[k]);
+          send(sent % RASTER_PORTS, tests[tests.size() - 1]);
+          sent++;
+        end
+      end
+    end
+    wait_idle();
+    foreach (tests[i]) begin
+      expect_result(tests[i], expected[i], $sformatf("bound sweep, plane on tile (%0d,%0d)",
+                                                     tests[i].tile_x, tests[i].tile_y));
+    end
+    $display("farplane: bound sweep of %0d planes, %0d tests", SWEEP_PLANES, tests.size());
   endtask
 
   // ==========================================================================
@@ -1428,8 +1559,9 @@ module hz_tb;
     wait_idle();
     check_counters();
 
-    // A reset clears with min = 0 whatever CLEAR_FAR held
-    expect_write_ok(12'h004, 32'h2, "CTRL.CLEAR_FAR");
+    // A reset clears with min = 0 after a far clear, in every slice
+    table_clear(1'b1);
+    expect_read(12'h004, 32'h2, "CTRL after a far clear");
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
@@ -1439,9 +1571,10 @@ module hz_tb;
     wait_ready(2000);
     wait_hclk(4);
     expect_read(12'h004, 32'h0, "CTRL after reset");
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 2 * SLICES; i++) begin
       int depth [4] = '{24'hFFFF00, 24'hFFFFFF, 24'hFFFE00, 24'h800000};
-      far.push_back(new_fragment(4 * i + 1, 40, 1, 1, 0, 0, 4'hF, 1, depth[i % 4], 0, 0));
+      far.push_back(new_fragment(8 + i % 4 + 4 * (i / 8), 40 + (i / 4) % 2, 1, 1, 0, 0, 4'hF, 1,
+                                 (i < SLICES) ? depth[i % 4] : 24'h800000 + i * 24'h10000, 0, 0));
       send(i % RASTER_PORTS, far[i]);
     end
     wait_idle();
@@ -1507,9 +1640,31 @@ module hz_tb;
     expect_read(12'h004, 32'h0, "CTRL after reset");
   endtask
 
+  // Twelve fragments on distinct tiles of every bank of every slice, with
+  // the retires held, so that every scoreboard entry is allocated. They lie
+  // at depth 0 and write nothing, so no table entry can cull them.
+  task automatic fill_scoreboards(int first, output fragment_t filled [$]);
+    filled.delete();
+    retire_hold = 8'hFF;
+    for (int n = 0; n < SB_ENTRIES_PER_BANK; n++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          filled.push_back(tile_fragment(s, int'(bank_tile_index(s, b, first + n)), 0, 0, 0, 4'hF, 0,
+                                         flat(0)));
+          send(filled.size() % RASTER_PORTS, filled[filled.size() - 1]);
+        end
+      end
+    end
+    foreach (filled[i]) begin
+      wait_arrived(filled[i], 2000);
+    end
+  endtask
+
   task automatic test_reset_main();
     fragment_t held [$];
     fragment_t probe [$];
+    fragment_t filled [$];
+    longint    checked;
     logic [31:0] value;
     start_unit(1'b0);
 
@@ -1542,10 +1697,30 @@ module hz_tb;
       wait_arrived(probe[n], 500);
     end
     traffic_region(2, 4);
-    wait_cycles(300);
+    wait_idle();
 
-    // Short pulse falling in mid-cycle, then one just before an edge
+    // Every entry of every bank valid, and fragments waiting behind the full
+    // banks, when a short pulse falls in mid-cycle
+    fill_scoreboards(0, filled);
+    for (int i = 0; i < 32; i++) begin
+      send(i % RASTER_PORTS, tile_fragment(i % SLICES, 256 + i, 1, 1, 0, 4'hF, 0, flat(24'h600000)));
+    end
+    wait_cycles(60);
     main_reset_pulse(0.5, 5, 1'b0);
+    retire_hold = 8'h00;
+    wait_idle();
+
+    // Every entry again. No fragment has been culled since the reset, so the
+    // model knows every entry's generation, which counts from 0 at reset.
+    checked = model.generations_checked;
+    fill_scoreboards(SB_ENTRIES_PER_BANK, filled);
+    if (model.generations_checked - checked != longint'(filled.size())) begin
+      fail($sformatf("reset_main: %0d of %0d tags checked against their generation",
+                     model.generations_checked - checked, filled.size()));
+    end
+    retire_hold = 8'h00;
+
+    // Pulse falling just before an edge, in mid-traffic
     traffic_region(3, 4);
     wait_cycles(250);
     main_reset_pulse(0.93, 6, 1'b0);
@@ -1630,6 +1805,7 @@ module hz_tb;
     tag_t        bad;
     logic [5:0]  generation;
     logic [31:0] value;
+    int          bad_retires;
     start_unit(1'b0);
 
     // F owns its pixels while retires of other tags arrive
@@ -1657,9 +1833,13 @@ module hz_tb;
     bad = tag;
     bad.entry = 4'd15;
     inject_retire(3, bad);
-    bad = tag;
-    bad.entry = 4'(SB_ENTRIES_PER_BANK);
-    inject_retire(3, bad);
+    // An entry number beyond the bank exists only below 16 entries a bank
+    bad_retires = SB_ENTRIES_PER_BANK < 16 ? 8 : 7;
+    if (SB_ENTRIES_PER_BANK < 16) begin
+      bad = tag;
+      bad.entry = 4'(SB_ENTRIES_PER_BANK);
+      inject_retire(3, bad);
+    end
     bad = tag;
     bad.entry = 4'd1;
     bad.generation = 6'd0;
@@ -1676,8 +1856,8 @@ module hz_tb;
       fail("a retire error released the entry of an output fragment");
     end
     read_counter(REGISTER_RETIRE_ERR, 3, value);
-    if (value != 32'd8) begin
-      fail($sformatf("RETIRE_ERR_3 is %0d after eight bad retires", value));
+    if (value != 32'(bad_retires)) begin
+      fail($sformatf("RETIRE_ERR_3 is %0d after %0d bad retires", value, bad_retires));
     end
     read_counter(REGISTER_RETIRE_ERR, 5, value);
     if (value != 32'd1) begin
@@ -1806,6 +1986,25 @@ module hz_tb;
         fail("back-to-back ID reads");
       end
     end
+
+    // A slower fabric clock: the register block takes the write data within
+    // the first fabric cycle of the request, so the slave must present it
+    // from the start.
+    hclk_period_ns = 4.0 * HCLK_PERIOD_NS;
+    wait_hclk(2);
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] ctrl;
+      ctrl = 32'(2 * ((i + 1) % 2));
+      expect_read(12'h000, ID_VALUE, "ID at a slower fabric clock");
+      expect_write_ok(12'h004, ctrl, "CTRL at a slower fabric clock");
+      expect_read(12'h004, ctrl, "CTRL at a slower fabric clock");
+      expect_error(1'b1, 12'h004, 3'd1, ~ctrl, "CTRL as a halfword at a slower fabric clock");
+      expect_write_ok(12'h004, ctrl ^ 32'h2, "CTRL after an ERROR at a slower fabric clock");
+      expect_read(12'h004, ctrl ^ 32'h2, "CTRL after an ERROR at a slower fabric clock");
+    end
+    hclk_period_ns = HCLK_PERIOD_NS;
+    wait_hclk(2);
+    expect_read(12'h000, ID_VALUE, "ID");
   endtask
 
   // ==========================================================================
@@ -1813,12 +2012,30 @@ module hz_tb;
   // ==========================================================================
   task automatic test_mbist();
     int          waited;
+    longint      accepts_before;
     logic [31:0] status;
     fragment_t   after [$];
+
+    // Traffic first, so that every macro holds read data from the table
+    // when the unit enters mbist mode
+    start_unit(1'b0);
+    traffic_region(0, 2);
+    wait_idle();
+    check_counters();
+
+    // Into mbist mode through a reset, with fragments offered throughout
+    accepts_before = accepted_count;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(6);
+    mbist_mode = 1'b1;
     for (int p = 0; p < RASTER_PORTS; p++) begin
       send(p, new_fragment(p, 0, 1, 1, 0, 0, 4'hF, 1, 24'h400000, 0, 0));
     end
-    start_unit(1'b1);
+    wait_cycles(12);
+    @(negedge clk);
+    rst_n = 1'b1;
     waited = 0;
     while (!mbist_done) begin
       @(posedge clk);
@@ -1832,7 +2049,7 @@ module hz_tb;
     if (mbist_fail !== 1'b0) begin
       fail("mbist_fail set on fault-free macros");
     end
-    if (accepted_count != 0) begin
+    if (accepted_count != accepts_before) begin
       fail("a raster port accepted a fragment in mbist mode");
     end
     expect_read(12'h00C, 32'h0, "MBIST_MAP");
@@ -1964,8 +2181,8 @@ module hz_tb;
       "order":         test_order();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("hz_tb: %0d cycles, %0d fragments accepted, %0d reached the depth stage",
-             cycle, accepted_count, arrivals_total);
+    $display("hz_tb: %0d cycles, %0d fragments accepted, %0d reached the depth stage, %0d tags with a known generation",
+             cycle, accepted_count, arrivals_total, model.generations_checked);
     finish_run();
   end
 
