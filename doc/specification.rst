@@ -317,9 +317,10 @@ Scoreboard
 
 The scoreboard has four banks, selected by the tile's bank, with
 ``SB_ENTRIES_PER_BANK`` entries each. This parameter of ``hz_slice`` is
-12 by default (48 entries in a slice), may be set from 8 to 16 after the
-first synthesis so that the placed slice comes nearest 26,000
-instances, and is never overridden by the top. An entry holds a valid
+16 (64 entries in a slice) and is never overridden by the top. It may
+lie from 8 to 16 and is set so that the placed slice comes nearest
+26,000 instances. The placed slice holds 23,549 instances at 12 entries
+a bank and 23,693 at 16, so the largest size is the nearest. An entry holds a valid
 bit, the 9-bit tile index, the 16-bit pixel mask and a 6-bit
 generation.
 
@@ -718,15 +719,15 @@ Retire latency
 --------------
 
 A slice that allocates 0.5 entries per cycle, each held for L cycles,
-has 0.5 x L entries in use on average, so its 48 entries would sustain
-full rate while the time L from allocation to release stays under 96
+has 0.5 x L entries in use on average, so its 64 entries would sustain
+full rate while the time L from allocation to release stays under 128
 cycles. That bound assumes an even spread over the four banks. The
 bank hash spreads a vertical strip (design review, finding R7) and a
 row of tiles evenly, but the rasterizer sends the four quads of a tile
 back to back, and where one band of tile rows hands over to the next
 the hash gives one bank twice in a row. A count of that traversal needs
 up to 15 live entries in one bank at 77 cycles from allocation to
-release, against 12.
+release, which 12 entries a bank could not hold.
 
 The supported retire latency is therefore 56 cycles from the transfer
 at the depth port to the retire. The sustained run and the strip run
@@ -749,9 +750,11 @@ Slice retire register and release            2
 Total                                        65 + 2R
 ===========================================  ==========
 
-This gives 69 cycles in rows 0 and 1 and 67 in rows 2 and 3. A longer
-retire latency lowers the rate only where a bank fills. The sustained
-run at a retire latency of 64 measured 3.981 fragments per cycle.
+This gives 69 cycles in rows 0 and 1 and 67 in rows 2 and 3. With 16
+entries a bank the sustained run keeps 4.000 fragments per cycle up to
+a retire latency of 80, and the strip run up to 56, which sets the
+supported figure. At 12 entries a bank the sustained run measured 3.981
+at a retire latency of 64.
 
 Throughput
 ----------
@@ -892,7 +895,7 @@ Whole unit                           about 240,000       49,000
 
 The slice's flops are the port register (130), the input FIFO (1,024),
 the S1 to S4 registers (about 800), the forwarding registers (146), the
-scoreboard (48 x 32 = 1,536), the output queue (512), the output port
+scoreboard (64 x 32 = 2,048), the output queue (512), the output port
 and credits (135), the retire register (25) and about 80 more.
 
 The top's flops are the skid buffers (about 1,100), the input and
