@@ -38,7 +38,7 @@ are serious and R9 to R13 minor.
        the bank and the fragment allocating in S1, and its result is
        registered with the fragment as it enters S1.
      - ``test=overlap``, ``model/pipeline.m``
-     - open
+     - passed, commit df6711d
    * - R2
      - With R register stages each way the landing buffer's credit loop
        is 2R + 4 cycles, so 2 credits carry 0.33 fragments per cycle at
@@ -49,7 +49,7 @@ are serious and R9 to R13 minor.
        in rows 0 and 1 and 6 in rows 2 and 3.
      - ``test=sustained``, figure ``sustained_fragments_per_cycle``
        against 4.0 in the sign-off check ``goals``
-     - open
+     - passed in the bench, commit df6711d
    * - R3
      - On a cleared tile (``max`` 0xFFFF, depth buffer 0xFFFFFF) a
        fragment at 0xFFFF80 has a minimum of 0xFFFF and was culled by
@@ -60,7 +60,7 @@ are serious and R9 to R13 minor.
        Cull needs min > ``max`` and trivial accept max < ``min``, so a
        cleared entry culls nothing.
      - ``test=farplane`` against the reference model
-     - open
+     - passed, commit df6711d
    * - R4
      - A table clear writes row 40 of macro 2 in the cycle in which a
        fragment writes its update of that row, so the stale entry
@@ -71,7 +71,7 @@ are serious and R9 to R13 minor.
        fragment, clears, and then sets its done bit. The interface
        specification states which fragments see the old table.
      - ``test=clear``
-     - open
+     - passed, commit df6711d
    * - R5
      - Scoreboard bank 2's clock gate opens only for an allocation or a
        release. ``rst_n`` falls in a cycle with neither, the bank keeps
@@ -80,7 +80,7 @@ are serious and R9 to R13 minor.
      - serious
      - The synchronized reset forces every clock gate's enable.
      - ``test=reset_main``
-     - open
+     - passed, commit df6711d
    * - R6
      - The macro's Liberty charges 1.345 pJ on each edge of ``rclk`` and
        ``wclk``, so free-running clocks give 6.05 mW per macro and put
@@ -91,7 +91,7 @@ are serious and R9 to R13 minor.
        difference to 3 mW, derived in the specification.
      - sign-off checks ``power`` (per macro) and ``ir`` on
        ``test=sustained``
-     - open
+     - open, no power run yet
    * - R7
      - A strip of tiles at x = 64 to 79 has ``tile_x[3:2]`` = 0 on every
        tile, so with the bank taken from ``tile_x[3:2]`` alone bank 0 of
@@ -102,7 +102,7 @@ are serious and R9 to R13 minor.
        states the supported retire latency, 56 cycles from the depth
        port, and the testbench retires 56 cycles after the transfer.
      - ``test=strip``
-     - open
+     - passed at a retire latency of 56, commit df6711d
    * - R8
      - Two heads that name slice 2 in one cycle cost a cycle that is
        never recovered, so random slices give well below 4 fragments
@@ -115,7 +115,7 @@ are serious and R9 to R13 minor.
        (about 3.1 with the age rule) and holds.
      - ``test=sustained`` (4.0 required), ``test=random`` (reports its
        figure)
-     - open
+     - passed, commit df6711d
    * - R9
      - ``rst_n`` falls mid-cycle and ``rast0_ready``, a synchronously
        reset register, still accepts a transfer at the next edge, which
@@ -130,7 +130,7 @@ are serious and R9 to R13 minor.
        other fragment in flight.
      - ``test=reset_main`` (reset falling mid-cycle), sign-off check
        ``constrained``
-     - open
+     - passed in the bench, commit df6711d; constrained not yet run
    * - R10
      - ``aux`` is 0x8000 after a partial fragment, and a full fragment
        at 0x1000 then completes the mask, so the coverage-complete row
@@ -139,7 +139,7 @@ are serious and R9 to R13 minor.
      - A full fragment sets ``max`` = min(``max``, fragment max) and
        clears ``aux`` and ``mask``, and this row wins.
      - ``test=farplane`` against the reference model
-     - open
+     - passed, commit df6711d
    * - R11
      - With ``scan_en`` held at 1 the flow sees no clock behind an ASAP7
        clock gate, so shift hold is never repaired.
@@ -147,7 +147,7 @@ are serious and R9 to R13 minor.
      - The flow's constraints leave ``scan_en`` free, and the sign-off
        modes hold it by case analysis.
      - sign-off check ``slack``, hold in ``shift`` mode
-     - open
+     - open, no routed layout yet
    * - R12
      - The macro inputs need 50 ps of hold at every corner, which a flop
        alone does not give at the fast corner.
@@ -155,7 +155,7 @@ are serious and R9 to R13 minor.
      - About five delay cells per macro input are budgeted beside the
        macros, off the S3 setup path where possible.
      - sign-off check ``slack`` at the slice, hold at the fast corner
-     - open
+     - open, no routed layout yet
    * - R13
      - The top's flop and instance estimate left out its buffers,
        counters and register stages.
@@ -163,7 +163,8 @@ are serious and R9 to R13 minor.
      - The top is recounted from its structures in the specification,
        and the first synthesis corrects the count.
      - first synthesis cell count, sign-off check ``size``
-     - open
+     - counted at the first synthesis (44,411 cells at the top); size
+       not yet run
 
 Second review
 =============
@@ -187,7 +188,7 @@ outcome.
      - Fixed. The clear after reset writes ``min`` = 0, and a register
        clear writes ``min`` = 0xFFFF only when ``CTRL.CLEAR_FAR`` is 1.
      - ``test=clear``, ``test=reset_main``
-     - open
+     - passed, commit df6711d
    * - 2
      - A younger fragment on another raster port overtakes an older one
        that shares its pixels, because the round-robin grant ignores
@@ -195,7 +196,7 @@ outcome.
      - Fixed. The crossbar grants a slice only to the oldest waiting
        fragment that names it, and only at the head of its port.
      - ``test=order``, ``model/messages.m``
-     - open
+     - passed, commit df6711d
    * - 3
      - The registered hold can let a fragment allocate in a full bank,
        and no rule said when a held fragment is released.
@@ -203,7 +204,7 @@ outcome.
        S1, releases clear its bits, and a fragment leaves S1 only with
        a zero vector and a free entry in its bank.
      - ``test=overlap``, ``model/pipeline.m``
-     - open
+     - passed, commit df6711d
    * - 4
      - An AHB write in the first cycle after ``hresetn`` rises is lost
        with an OKAY response while the synchronized reset is still
@@ -211,7 +212,7 @@ outcome.
      - Fixed. The address phase is captured during the synchronized
        reset and served after it.
      - ``test=reset_fabric``, ``test=registers``
-     - open
+     - passed, commit df6711d
    * - 5
      - A retire from before a reset matches a new fragment's entry,
        since the generations restart, and releases its ownership.
@@ -220,14 +221,14 @@ outcome.
        received before the reset.
      - the testbench's depth-stage model, which checks the rule,
        ``test=retire_errors``, ``model/messages.m``
-     - open
+     - passed, commit df6711d
    * - 6
      - The asynchronously asserted reset drives ready and valid outputs
        low into neighbours that are still running, on untimed paths.
      - Fixed. Both resets are asserted synchronously, and the fix of R9
        is replaced.
      - ``test=reset_main``, sign-off check ``constrained``
-     - open
+     - passed in the bench, commit df6711d; constrained not yet run
 
 The runs ``test=registers``, ``test=retire_errors`` and ``test=mbist``
 also cover the register map, retire errors and memory BIST of the
