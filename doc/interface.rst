@@ -185,7 +185,8 @@ falls, and the depth stage must take it. ``depthN_valid`` is 0 while
 
 No order holds between fragments of different slices. Fragments of one
 slice leave in the order in which the slice tested them, at most one in
-a cycle, but not always on the same port.
+a cycle, and always on the same port. Port ``depthN`` carries slices N
+and 4 + (N XOR 2).
 
 Output fragment
 ---------------

@@ -414,9 +414,16 @@ slice has signalled the end of its clear after reset on
 Merge crossbar
 --------------
 
-Each slice's output lands in a buffer at the south end of the spine,
-and each depth port picks among the eight buffers round-robin, taking
-at most one fragment from a buffer in a cycle. The slice's out-credit
+Each slice's output lands in a buffer at the south end of the spine.
+Depth port p serves the buffers of slices p and 4 + (p XOR 2), in
+alternate order when both hold a fragment, so a slice always leaves on
+one port and its order is kept. The plan's rule, in which the four
+ports pick in turn from all eight buffers, chains four selections and a
+128-bit 8:1 multiplexer in one cycle, and missed 909 ps by 318 ps in a
+trial mapping with SLVT cells only. With the fixed pairs, four adjacent
+tiles of a row and any 2 x 2 block of tiles land on four different
+ports. Load balancing is lost only when the depth stage holds back one
+port. The slice's out-credit
 counter resets to 0. The top sends each landing buffer's size as
 ``out_credit`` pulses after the reset. The slice's reset reaches it
 through fewer register stages than the out-credit path, so the slice is

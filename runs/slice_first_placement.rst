@@ -64,7 +64,12 @@ At 12 entries the placed slice holds 23,549 instances. The same flow on
 a copy with 16 entries a bank placed 23,693 instances at +72.4 ps, with
 utilization over the L at 55.1% at the floorplan, so 16 entries a bank
 (64 in all) is the size nearest the target of 26,000, and the RTL now
-uses it.
+uses it. A clean clone of commit e259128 rebuilt the slice to placement
+(``make slice-place THREADS=4``) and gave the same figures.
+
+.. image:: img/hz_slice_place.png
+   :width: 400
+   :alt: placed slice, L outline with the notch at the north-west
 
 What was not checked
 ====================

@@ -1,0 +1,71 @@
+===================
+Oxpecker-HZ runs
+===================
+
+The runs that decided something are listed in the next table, newest
+last. Stage is the last stage that the run reached. Slack is at SS with
+5% derates and the specification's uncertainty, with ideal clocks before
+the clock tree. Hold, overflow and DRC count are given once a stage
+measures them. Area is the standard cell area after that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 9 11 12 8 9 8 11
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First placement, 12 entries a bank
+       (`slice_first_placement.rst`_)
+     - hz_slice
+     - 75da55d
+     - place
+     - +69.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,189
+   * - Placement, 16 entries a bank
+       (`slice_first_placement.rst`_)
+     - hz_slice
+     - e259128
+     - place
+     - +72.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,369
+   * - First placement (`top_first_placement.rst`_)
+     - hz_top
+     - 75da55d
+     - place
+     - -492.4
+     - -124,408
+     - not run
+     - not run
+     - not run
+     - 8,838
+   * - Sustained rate against retire latency
+       (`sustained_retire_latency.rst`_)
+     - hz_top bench
+     - d42bd5c, df6711d
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+.. _slice_first_placement.rst: slice_first_placement.rst
+.. _top_first_placement.rst: top_first_placement.rst
+.. _sustained_retire_latency.rst: sustained_retire_latency.rst
