@@ -111,6 +111,11 @@ $(SLICE_VIEWS) &: build/hz_slice/stamps/abstract
 	$(call openroad,hz_slice,abstract,ff,abstract_ff)
 
 # ----------------------------------------------------------------------------
+# Scan chains, clock tree and routing of the slice
+# ----------------------------------------------------------------------------
+include flow/backend.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 include flow/ci.mk

@@ -65,7 +65,19 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
      - n/a
+   * - Scan chains, clock tree, global route
+       (`slice_first_clock_tree.rst`_)
+     - hz_slice
+     - 75da55d placement
+     - global route
+     - 0 (-41.1 before repair)
+     - 0
+     - met at FF
+     - 0
+     - not run
+     - not measured
 
+.. _slice_first_clock_tree.rst: slice_first_clock_tree.rst
 .. _slice_first_placement.rst: slice_first_placement.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _sustained_retire_latency.rst: sustained_retire_latency.rst

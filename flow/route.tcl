@@ -1,0 +1,154 @@
+# ============================================================================
+# route.tcl
+# Slice global and detailed routing with fill
+# ============================================================================
+
+source flow/setup.tcl
+source flow/scan_chains.tcl
+
+# The tree is built, so the constraints count the port budgets from the
+# mean clock arrival.
+set ::clock_tree_built 1
+read_design $out_dir/5_cts.odb
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set reports    $out_dir/reports
+
+set_dont_use [lsearch -all -inline -not $dont_use SDF*]
+
+proc slack_line {label scene side} {
+  set scene [sta::find_scene $scene]
+  return [format "%-32s %10.1f ps %10.1f ps" $label \
+    [expr {min(0.0, [sta::worst_slack_scene $scene $side] * 1e12)}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Signals stay on M2 to M6, the slice's own layers. The adjustment is the
+# kit's.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+utl::teeStringBegin
+set failed [catch {global_route -congestion_iterations 30 \
+  -congestion_report_file $reports/route_congestion.rpt -verbose} message]
+set global_text [utl::teeStringEnd]
+set file [open $reports/route_global.txt w]
+puts $file $global_text
+close $file
+if {$failed} {
+  write_db $out_dir/6_route.failed.odb
+  error "Global routing left overflow, see $reports/route_congestion.rpt: $message"
+}
+set overflow 0
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_text -> overflow
+
+estimate_parasitics -global_routing
+set timing_lines [list \
+  [format "%-32s %13s %13s" "After global routing" WNS TNS] \
+  [slack_line "Setup, SS" ss max] \
+  [slack_line "Hold, FF" ff min]]
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+lappend timing_lines \
+  [format "%-32s %13s %13s" "After repair" WNS TNS] \
+  [slack_line "Setup, SS" ss max] \
+  [slack_line "Hold, FF" ff min]
+set file [open $reports/route_global_timing.txt w]
+puts $file [join $timing_lines "\n"]
+close $file
+puts [read [open $reports/route_global_timing.txt]]
+
+# Detailed routing starts only when setup is nearly met, since it takes
+# half an hour and cannot recover slack.
+set setup_floor -20.0
+set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+if {$setup_wns < $setup_floor} {
+  write_db $out_dir/6_route.failed.odb
+  error "Setup at SS is [format %.1f $setup_wns] ps after global routing, below $setup_floor ps"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules, so the repair on global
+# routes finds nothing to do. The check after detailed routing stands.
+repair_antennas -iterations 3
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set route_minutes [expr {([clock seconds] - $start) / 60.0}]
+
+set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fillers only, since decap cells added after routing can break spacing to
+# the wires.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+write_db $out_dir/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
+}
+
+set file [open $reports/route_summary.txt w]
+puts $file [format "%-32s %10d" "Global routing overflow" $overflow]
+puts $file [format "%-32s %10d" "Router violations" $violations]
+puts $file [format "%-32s %10d" "Antenna violations" $antenna_nets]
+puts $file [format "%-32s %10.0f um" "Signal wire length" [expr {$wire_length / double($dbu)}]]
+puts $file [format "%-32s %10.1f min" "Detailed routing time" $route_minutes]
+close $file
+puts [read [open $reports/route_summary.txt]]
+
+report_scan_chains 4 $reports/route_scan_chains.txt $reports/route_scan_order.txt
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+write_def $out_dir/6_route.def
+exec klayout -zz -r flow/layout_image.py -rd def_file=$out_dir/6_route.def \
+  -rd png=$reports/route.png -rd width=1600 \
+  -rd lefs=[join [list $tech_lef {*}$cell_lefs $macro_lef] " "]
+
+if {$violations > 0 || $antenna_nets > 0} {
+  error "Routing left $violations router violations and $antenna_nets antenna violations"
+}

@@ -1,0 +1,138 @@
+# ============================================================================
+# scan_chains.tcl
+# Scan chain trace with order and polarity
+# ============================================================================
+
+# A chain is traced from scan_in[k] through SI pins, each flop's QN and any
+# buffers, inverters or lockup latches on the way to scan_out[k]. The scan
+# flop has QN only, so every flop inverts the shifted bit once.
+
+# The SI pins and scan outputs that a net reaches, each with the inverters,
+# buffers and latches passed on the way. A port register's QN also reaches
+# its own port, which is not part of the chain.
+proc scan_loads {net inverters buffers latches} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $inverters $buffers $latches]
+      }
+      continue
+    }
+    if {![regexp {^(BUF|HB|INV|DLL|DHL)} $master -> kind]} {
+      continue
+    }
+    set more_inverters [expr {$inverters + ($kind eq "INV")}]
+    set more_buffers   [expr {$buffers + ($kind in {BUF HB})}]
+    set more_latches   [expr {$latches + ($kind in {DLL DHL})}]
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$out getNet] $more_inverters $more_buffers $more_latches]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm $inverters $buffers $latches]
+    }
+  }
+  return $found
+}
+
+# Writes the chain summary to summary_file and every flop's place in its
+# chain to order_file, and returns the number of faults found.
+proc report_scan_chains {chain_count summary_file order_file} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set faults {}
+  set rows   {}
+  array set seen {}
+
+  set order [open $order_file w]
+  puts $order "# chain position flop inversions_from_scan_in"
+
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set bterm [$block findBTerm "scan_in\[$k\]"]
+    set next  [scan_loads [$bterm getNet] 0 0 0]
+    set flops 0
+    set inversions 0
+    set buffers 0
+    set latches 0
+    set length 0.0
+    set last_box [$bterm getBBox]
+    set last_name ""
+
+    while {[llength $next] == 1 && [lindex $next 0 0] eq "flop"} {
+      lassign [lindex $next 0] kind inst hop_inverters hop_buffers hop_latches
+      if {[info exists seen([$inst getName])]} {
+        lappend faults "chain $k passes [$inst getName] twice"
+        break
+      }
+      set seen([$inst getName]) $k
+      incr flops
+      incr inversions $hop_inverters
+      incr buffers $hop_buffers
+      incr latches $hop_latches
+      set box [$inst getBBox]
+      set length [expr {$length + (abs([$box xMin] + [$box xMax] - [$last_box xMin] - [$last_box xMax]) + abs([$box yMin] + [$box yMax] - [$last_box yMin] - [$last_box yMax])) / (2.0 * $dbu)}]
+      set last_box $box
+      set last_name [$inst getName]
+      puts $order [format "%d %5d %s %d" $k $flops [$inst getName] $inversions]
+
+      # The flop's own QN
+      incr inversions
+      set next [scan_loads [[$inst findITerm QN] getNet] 0 0 0]
+    }
+
+    set ending [lindex $next 0]
+    if {[llength $next] != 1 || [lindex $ending 0] ne "port" || [[lindex $ending 1] getName] ne "scan_out\[$k\]"} {
+      lappend faults "chain $k ends after $flops flops without reaching scan_out\[$k\] alone"
+    } else {
+      lassign $ending kind port hop_inverters hop_buffers hop_latches
+      incr inversions $hop_inverters
+      incr buffers $hop_buffers
+      incr latches $hop_latches
+      set box [$port getBBox]
+      set length [expr {$length + (abs([$box xMin] + [$box xMax] - [$last_box xMin] - [$last_box xMax]) + abs([$box yMin] + [$box yMax] - [$last_box yMin] - [$last_box yMax])) / (2.0 * $dbu)}]
+    }
+    set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
+    lappend rows [list $k $flops $inversions $polarity $buffers $latches $length $last_name]
+  }
+  close $order
+
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set missing [expr {$scan_flops - [array size seen]}]
+  if {$missing} {
+    lappend faults "$missing scan flops are on no chain"
+  }
+
+  set file [open $summary_file w]
+  puts $file [format "%-6s %6s %11s %9s %8s %8s %10s  %s" \
+    Chain Flops Inversions Polarity Buffers Latches "Length um" "Last flop"]
+  foreach row $rows {
+    lassign $row k flops inversions polarity buffers latches length last_name
+    puts $file [format "%-6d %6d %11d %9s %8d %8d %10.1f  %s" \
+      $k $flops $inversions $polarity $buffers $latches $length $last_name]
+  }
+  puts $file ""
+  puts $file "Inversions count every QN and inverter from scan_in to scan_out. A flop"
+  puts $file "holds the scan_in bit inverted as often as its order line says."
+  puts $file "Length is the Manhattan distance from pin to pin along the chain."
+  puts $file [format "Faults: %d" [llength $faults]]
+  foreach fault $faults {
+    puts $file "  $fault"
+  }
+  close $file
+  puts [read [open $summary_file]]
+  return [llength $faults]
+}
