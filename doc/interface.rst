@@ -71,6 +71,9 @@ Signal            Direction  Timing        Description
 ``hresetn``       in         asynchronous  fabric reset, active low
 ================  =========  ============  ===========================================
 
+``hclk`` may run at any frequency up to 400 MHz, since the register port
+reaches the ``clk`` domain only through its handshake.
+
 Each reset passes through a two-stage synchronizer in its own clock
 domain, for assertion as well as release, so every register sees a
 synchronous reset and every ready and valid output comes from a register
