@@ -23,7 +23,7 @@ measures them. Area is the standard cell area after that stage.
      - DRC
      - Area (um2)
    * - First placement, 12 entries a bank
-       (`slice_first_placement.rst`_)
+       (`First placement of the slice`_)
      - hz_slice
      - 75da55d
      - place
@@ -34,7 +34,7 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - 3,189
    * - Placement, 16 entries a bank
-       (`slice_first_placement.rst`_)
+       (`First placement of the slice`_)
      - hz_slice
      - e259128
      - place
@@ -44,7 +44,7 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not run
      - 3,369
-   * - First placement (`top_first_placement.rst`_)
+   * - First placement (`First placement of the top`_)
      - hz_top
      - 75da55d
      - place
@@ -55,7 +55,7 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - 8,838
    * - Sustained rate against retire latency
-       (`sustained_retire_latency.rst`_)
+       (`Sustained rate and retire latency`_)
      - hz_top bench
      - d42bd5c, df6711d
      - RTL
@@ -66,7 +66,7 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
    * - Scan chains, clock tree, global route
-       (`slice_first_clock_tree.rst`_)
+       (`Slice scan chains, clock tree and route`_)
      - hz_slice
      - 75da55d placement
      - global route
@@ -77,7 +77,7 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not measured
 
-.. _slice_first_clock_tree.rst: slice_first_clock_tree.rst
-.. _slice_first_placement.rst: slice_first_placement.rst
-.. _top_first_placement.rst: top_first_placement.rst
-.. _sustained_retire_latency.rst: sustained_retire_latency.rst
+.. _Slice scan chains, clock tree and route: slice_first_clock_tree.rst
+.. _First placement of the slice: slice_first_placement.rst
+.. _First placement of the top: top_first_placement.rst
+.. _Sustained rate and retire latency: sustained_retire_latency.rst
