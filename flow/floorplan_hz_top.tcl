@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan_hz_top.tcl
-# Mirrored slice columns about the spine, pins and taps
+# Mirrored slice columns, edge regions, pins and taps
 # ============================================================================
 
 source flow/setup.tcl
@@ -11,19 +11,21 @@ set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The swap comes first, so that the regions are sized for the scan flops.
+source flow/scan.tcl
+
+# ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
 # Slice N stands in row N / 2 from the north, even numbers in the west
 # column and odd ones in the east column.
 set slices     {}
-set cell_area  0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "hz_slice"} {
+  if {[[$inst getMaster] getName] eq "hz_slice"} {
     regexp {\d+} [$inst getName] number
     lappend slices [list $number $inst]
-  } else {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 set slices     [lsort -integer -index 0 $slices]
@@ -32,29 +34,253 @@ set side       [expr {[$slice_master getWidth] / double($dbu)}]
 set half       [expr {$side / 2}]
 
 # ----------------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------------
+# Raster ports at the north end of the spine, depth ports at the south end
+# between the retire ports of the west and east slices, and the register
+# port, clocks, resets and test on the west edge
+set north      [port_names rast*]
+set south      [concat [port_names {retire0_* retire2_* retire4_* retire6_*}] \
+                       [port_names depth*] \
+                       [port_names {retire1_* retire3_* retire5_* retire7_*}]]
+set west       [concat [port_names ahb_*] [port_names {hclk hresetn clk rst_n}] \
+                       [port_names {mbist_* test_mode scan_*}]]
+
+# ----------------------------------------------------------------------------
+# Region members
+# ----------------------------------------------------------------------------
+# The south band holds the landing buffers, the merge crossbar and the depth
+# ports, the north band the raster skid buffers and the input crossbar, and
+# the channel between rows 1 and 2 the register block, the AHB slave and the
+# BIST controller. Registers join by name. Synthesis names the output
+# registers of a module after the top's wires, so those are listed as well,
+# and the last spine stage before each landing buffer after the buffer's
+# inputs, so that stage is left to the stage rule below.
+set region_registers {
+  south   {g_spine*.u_landing_buffer.* u_merge_xbar.* g_depth*.u_depth_port.* depth*_reg}
+  north   {g_raster*.u_raster_port.* u_input_xbar.* rast*_ready_reg}
+  control {u_reg_block.* u_ahb_slave.* u_mbist_ctrl.* ahb_*_reg request*_reg response*_reg
+           acknowledge_reg main_reset_reg table_ready_reg slice_clear*_reg mbist_*_reg
+           bist_address*_reg bist_enable_reg bist_pattern_reg bist_read_reg bist_write_reg}
+}
+set region_ports {
+  south   {retire* depth*_ready}
+  north   {rast*_valid rast*_data*}
+  control {ahb_*}
+}
+set spine_stages {g_spine*.u_landing_buffer.in_*}
+set regions    [dict keys $region_registers]
+
+# Combinational cells reached from the nets given, forward through their
+# loads or backward through their drivers, up to registers and slices
+proc cone {nets direction} {
+  set cells {}
+  while {[llength $nets]} {
+    set net  [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set onward [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$onward || [info exists reached($inst)] || [[$inst getMaster] isBlock]
+          || [string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set reached($inst) 1
+      lappend cells $inst
+      foreach pin [$inst getITerms] {
+        if {$direction eq "forward" ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Regions whose registers each cell feeds, through their data and clock
+# pins. The slices' inputs count as outside every region.
+proc fed_regions {} {
+  set fed [dict create]
+  foreach region [concat $::regions free] {
+    set nets {}
+    foreach inst $::flops {
+      if {$::label($inst) eq $region} {
+        lappend nets [[$inst findITerm D] getNet] [[$inst findITerm CLK] getNet]
+      }
+    }
+    if {$region eq "free"} {
+      foreach entry $::slices {
+        foreach iterm [[lindex $entry 1] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+    foreach inst [cone $nets backward] {
+      dict lappend fed $inst $region
+    }
+  }
+  return $fed
+}
+
+set flops      {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    set name [string map {\\ ""} [$inst getName]]
+    set label($inst) free
+    foreach region $regions {
+      foreach pattern [dict get $region_registers $region] {
+        if {[string match $pattern $name] && ![string match $spine_stages $name]} {
+          set label($inst) $region
+        }
+      }
+    }
+  }
+}
+
+# Logic that each region's registers and data ports drive
+foreach region $regions {
+  set nets {}
+  foreach inst $flops {
+    if {$label($inst) eq $region} {
+      lappend nets [[$inst findITerm QN] getNet]
+    }
+  }
+  foreach port [get_ports [dict get $region_ports $region]] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    set port_label($net) $region
+    lappend nets $net
+  }
+  foreach inst [cone $nets forward] {
+    lappend driven($inst) $region
+  }
+}
+
+# A stage register that is loaded from one region, or loads one region, and
+# meets no other, stands at the start or the end of its path in that region:
+# a retire port register, the first spine stage after the input crossbar,
+# the last credit stage before it.
+set fed        [fed_regions]
+foreach inst $flops {
+  if {$label($inst) ne "free"} {
+    continue
+  }
+  set met {}
+  set input [[$inst findITerm D] getNet]
+  if {[info exists port_label($input)]} {
+    lappend met $port_label($input)
+  }
+  foreach iterm [$input getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [info exists driven($driver)]} {
+      lappend met {*}$driven($driver)
+    } elseif {[$iterm isOutputSignal] && [info exists label($driver)]} {
+      lappend met $label($driver)
+    }
+  }
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $fed $load]} {
+      lappend met {*}[dict get $fed $load]
+    } elseif {[$iterm isInputSignal] && [info exists label($load)]} {
+      lappend met $label($load)
+    }
+  }
+  set met [lsearch -all -inline -not [lsort -unique $met] free]
+  if {[llength $met] == 1} {
+    set promoted($inst) $met
+  }
+}
+foreach {inst region} [array get promoted] {
+  set label($inst) $region
+}
+
+# Logic joins a region when it feeds that region's registers alone.
+set fed        [fed_regions]
+
+foreach region $regions {
+  set members($region) {}
+  set area($region) 0.0
+}
+set strays     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[info exists label($inst)]} {
+    set region $label($inst)
+  } elseif {[dict exists $fed $inst] && [llength [dict get $fed $inst]] == 1} {
+    set region [dict get $fed $inst]
+  } else {
+    set region free
+  }
+  if {$region ne "free"} {
+    lappend members($region) $inst
+    set area($region) [expr {$area($region) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  } elseif {[string match BUF* [$master getName]]} {
+    lappend strays $inst
+  }
+}
+
+# Synthesis buffers the high-fanout nets without knowing where their loads
+# will stand. A tree that feeds more than one region, such as the
+# synchronized reset's, then ran between the regions and back, and missed
+# by 183 ps at the landing buffers. Such buffers go, and placement repair
+# builds their trees again from the placed loads.
+if {[llength $strays]} {
+  remove_buffers {*}[lmap inst $strays {$inst getName}]
+}
+
+# Placement gives each port a buffer, which stands in the region at its pin.
+set buffer_master [[ord::get_db] findMaster $buffer]
+set buffer_area [expr {[$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]
+foreach {region pins} [list south $south north $north control $west] {
+  set area($region) [expr {$area($region) + [llength $pins] * $buffer_area}]
+}
+
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 # Slice origins lie on a 0.192 um grid in y, which keeps the slices' M4 and
-# M6 pins on the top's tracks. The bands at the north and south ends hold the
-# port registers, and grow when the spine and channels can't hold the top's
-# cells at half utilization.
+# M6 pins on the top's tracks. Plain channels between slice rows are 10 um.
+# The channel between rows 1 and 2 holds the control region and takes the
+# most that stays within 12 um. Each band holds its region at the
+# utilization below, inside the two core rows at the edge and the rows that
+# the taps' halo removes beside the slices. The control region reaches into
+# the spine above and below its channel as far as it needs.
 set spine      30.24
 set pin_grid   0.192
-set row_pitch  [expr {ceil(($side + 10.0) / $pin_grid) * $pin_grid}]
-set channel    [expr {$row_pitch - $side}]
+set margin     0.54
+set halo       1.08
+set utilization 0.55
+set plain_pitch   [expr {ceil(($side + 10.0) / $pin_grid) * $pin_grid}]
+set control_pitch [expr {floor(($side + 12.0) / $pin_grid) * $pin_grid}]
+set channel    [expr {$plain_pitch - $side}]
+set control_channel [expr {$control_pitch - $side}]
 set width      [expr {2 * $side + $spine}]
-set stack      [expr {3 * $row_pitch + $side}]
+set stack      [expr {2 * $plain_pitch + $control_pitch + $side}]
 
-set utilization 0.5
-set inner_area [expr {$spine * $stack + 3 * $channel * 2 * $side}]
-set band       [expr {($cell_area / $utilization - $inner_area) / (2 * $width)}]
-set band       [expr {ceil(max(10.0, $band) / $pin_grid) * $pin_grid}]
-set height     [expr {2 * $band + $stack}]
+foreach region {south north} {
+  set rows_height [expr {$area($region) / $utilization / $width}]
+  set band($region) [expr {ceil(max(10.0, $margin + $rows_height + $halo) / $pin_grid) * $pin_grid}]
+}
+set height     [expr {$band(south) + $stack + $band(north)}]
 
 # The core stands two rows inside the north and south edges, so that the
 # outer rails keep their vias. The slices stand flush with the west and
 # east edges, where the notches open to the neighbors.
-set margin     0.54
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \
   -core_area [list 0 $margin $width [expr {$height - $margin}]]
@@ -64,12 +290,18 @@ source $platform/openRoad/make_tracks.tcl
 # Slice placement and notch keep-outs
 # ----------------------------------------------------------------------------
 # The east column is mirrored, so that both spine edges face the spine and
-# both notches the outside. A notch keeps out cells and every routing layer
-# up to M7, for the neighboring color cache macro. M8 and M9 may cross it.
+# both notches the outside. A notch keeps out every routing layer up to M7,
+# for the neighboring color cache macro. M8 and M9 may cross it. No rows
+# stand under a slice's outline, which keeps cells out of the notch. A
+# placement blockage there would also count against each fenced region in
+# global placement, which takes every hard blockage for part of the region.
+set row_y      [list [expr {$band(south) + 2 * $plain_pitch + $control_pitch}] \
+                     [expr {$band(south) + $plain_pitch + $control_pitch}] \
+                     [expr {$band(south) + $plain_pitch}] \
+                     $band(south)]
 foreach entry $slices {
   lassign $entry number inst
-  set row      [expr {$number / 2}]
-  set y        [expr {$band + (3 - $row) * $row_pitch}]
+  set y        [lindex $row_y [expr {$number / 2}]]
   if {$number % 2 == 0} {
     set x           0
     set orientation R0
@@ -82,7 +314,6 @@ foreach entry $slices {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 
   set notch [list $notch_x [expr {$y + $half}] [expr {$notch_x + $half}] [expr {$y + $side}]]
-  create_blockage -region $notch
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       {*}[lmap value $notch {expr {round($value * $dbu)}}]
@@ -90,45 +321,80 @@ foreach entry $slices {
 }
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Each region spans the die's width and fences its members. Cells that
+# placement adds later join the region that they stand in.
+set control_y  [expr {[lindex $row_y 2] + $side}]
+set channel_area [expr {$width * ($control_channel - 2 * $halo)}]
+set extension  [expr {max(0.0, $area(control) / $utilization - $channel_area) / $spine / 2}]
+set extension  [expr {ceil($extension / 0.27) * 0.27}]
+set boxes [dict create \
+  south   [list [list 0 $margin $width [expr {$band(south) - $halo}]]] \
+  north   [list [list 0 [expr {$height - $band(north) + $halo}] $width [expr {$height - $margin}]]] \
+  control [list [list 0 [expr {$control_y + $halo}] $width [expr {$control_y + $control_channel - $halo}]] \
+                [list $side [expr {$control_y + $halo - $extension}] [expr {$side + $spine}] \
+                      [expr {$control_y + $halo}]] \
+                [list $side [expr {$control_y + $control_channel - $halo}] [expr {$side + $spine}] \
+                      [expr {$control_y + $control_channel - $halo + $extension}]]]]
+
+foreach region $regions {
+  set db_region [odb::dbRegion_create $block $region]
+  $db_region setRegionType EXCLUSIVE
+  foreach box [dict get $boxes $region] {
+    odb::dbBox_create $db_region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  }
+  set group [odb::dbGroup_create $db_region $region]
+  foreach inst $members($region) {
+    $group addInst $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 1.08 -halo_width_y 1.08
+  -halo_width_x $halo -halo_width_y $halo
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Pins stand about 0.1 um apart, alternating between two layers.
+# Pins stand about 0.1 um apart, alternating between two layers. The west
+# pins enter through the channel between rows 1 and 2.
 set pin_pitch  0.096
 set center     [expr {$side + $spine / 2}]
 
-# Raster ports at the north end of the spine
-set north      [port_names rast*]
 set span       [expr {[llength $north] * $pin_pitch / 2}]
 place_edge_pins $north north [expr {$center - $span}] [expr {$center + $span}] {M5 M7}
 
-# Depth ports at the south end, between the retire ports of the west and
-# east slices
-set south      [concat [port_names {retire0_* retire2_* retire4_* retire6_*}] \
-                       [port_names depth*] \
-                       [port_names {retire1_* retire3_* retire5_* retire7_*}]]
 set span       [expr {[llength $south] * $pin_pitch / 2}]
 place_edge_pins $south south [expr {$center - $span}] [expr {$center + $span}] {M5 M7}
 
-# Register port, clocks, resets and test on the west edge, in the channel
-# between rows 1 and 2
-set west       [concat [port_names ahb_*] [port_names {hclk hresetn clk rst_n}] \
-                       [port_names {mbist_* test_mode scan_*}]]
-set channel_y  [expr {$band + 1 * $row_pitch + $side}]
-place_edge_pins $west west $channel_y [expr {$channel_y + $channel}] {M4 M6}
+place_edge_pins $west west $control_y [expr {$control_y + $control_channel}] {M4 M6}
 
 # ----------------------------------------------------------------------------
-# Scan and ties
+# Ties
 # ----------------------------------------------------------------------------
-source flow/scan.tcl
-
+# Each tie joins the region of the cell that it feeds.
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        set group [[$load getInst] getGroup]
+        if {$load ne $iterm && $group ne "NULL"} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -137,11 +403,20 @@ set file [open $out_dir/reports/floorplan.txt w]
 puts $file [format "%-30s %10.2f x %.2f um" "Die" $width $height]
 puts $file [format "%-30s %10.2f um" "Slice side" $side]
 puts $file [format "%-30s %10.2f um" "Spine" $spine]
-puts $file [format "%-30s %10.2f um" "Channel between slice rows" $channel]
-puts $file [format "%-30s %10.2f um" "North and south bands" $band]
+puts $file [format "%-30s %10.2f um" "Plain channels" $channel]
+puts $file [format "%-30s %10.2f um" "Channel between rows 1 and 2" $control_channel]
+puts $file [format "%-30s %10.2f um" "South band" $band(south)]
+puts $file [format "%-30s %10.2f um" "North band" $band(north)]
 puts $file [format "%-30s %10.1f um2" "Standard cell area" $cell_area]
-puts $file [format "%-30s %10.1f %%" "Utilization outside slices" \
-  [expr {100 * $cell_area / ($inner_area + 2 * $band * $width)}]]
+foreach region $regions {
+  set box_area 0.0
+  foreach box [dict get $boxes $region] {
+    lassign $box xl yl xh yh
+    set box_area [expr {$box_area + ($xh - $xl) * ($yh - $yl)}]
+  }
+  puts $file [format "%-30s %10.1f um2 %6d cells %6.1f %% of %.0f um2" "Region $region" \
+    $area($region) [llength $members($region)] [expr {100 * $area($region) / $box_area}] $box_area]
+}
 close $file
 puts [read [open $out_dir/reports/floorplan.txt]]
 

@@ -20,6 +20,8 @@ lefdef.placement_blockage_layer = "PLACEMENT_BLK"
 lefdef.produce_obstructions = True
 lefdef.produce_blockages = True
 lefdef.produce_labels = False
+lefdef.produce_regions = True
+lefdef.region_layer = "REGIONS"
 
 view = pya.LayoutView()
 index = view.load_layout(def_file, options, True)
@@ -40,8 +42,9 @@ if "M4.OBS" in names:
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
-# Cells by threshold voltage, supply straps, macros, keep-outs and pins,
-# the last drawn on top
+# Cells by threshold voltage, supply straps, macros, keep-outs (a placement
+# blockage in the slice, an M7 obstruction at the top), placement regions
+# and pins, the last drawn on top
 styles = {
     "LVTN.OBS":      (0x3070d0, 0x3070d0, 2),
     "RVTN.OBS":      (0x30a050, 0x30a050, 2),
@@ -51,6 +54,8 @@ styles = {
     "M6":            (0x807020, None,     1),
     "M4.OBS":        (0x909090, 0x606060, 0),
     "PLACEMENT_BLK": (0xd94a4a, 0x5a1c1c, 5),
+    "M7.BLK":        (0xd94a4a, 0x5a1c1c, 5),
+    "REGIONS":       (0xf0e040, None,     1),
     "M5.PIN":        (0xffffff, 0xffffff, 0),
     "M4.PIN":        (0xffffff, 0xffffff, 0),
 }

@@ -11,6 +11,10 @@ set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set reports    $out_dir/reports
 
+# Placement is the first stage that estimates routing, and every checkpoint
+# from here on keeps the layers.
+set_routing_layers -signal $signal_layers
+
 # The scan swap has made every flop an SDFH, which may now be resized.
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]
 
@@ -19,35 +23,146 @@ set_dont_use [lsearch -all -inline -not $dont_use SDF*]
 # ----------------------------------------------------------------------------
 buffer_ports -buffer_cell $buffer
 
+# A port's buffer joins the region at its pin, if any, so that the fence
+# keeps it at its edge. Supply and clock ports have no buffer.
+set reach      [expr {round(2.0 * $dbu)}]
+foreach bterm [$block getBTerms] {
+  set net    [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] placed x y
+  if {!$placed || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst   [[lindex [$net getITerms] 0] getInst]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+          && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach
+          && [$inst getGroup] eq "NULL"} {
+        [$region getGroups] addInst $inst
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# The target density sits 15 points above the cells' share of the rows,
-# which leaves room for the routability inflation. With ten, the top's
-# inflated cells outgrew the target and global placement diverged.
+# The target density sits 15 points above the cells' share of the rows in
+# the fullest place: a region, or the core outside the regions. That leaves
+# room for the routability inflation. With ten, the top's inflated cells
+# outgrew the target and global placement diverged.
 set row_area   0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
 set cell_area  0.0
+array set region_area {}
+array set member_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      set name [[$group getRegion] getName]
+      set member_area($name) [expr {([info exists member_area($name)] ? $member_area($name) : 0.0) + $area}]
+    }
   }
 }
-set density    [expr {min(0.90, $cell_area / $row_area + 0.15)}]
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set region_area($name) 0.0
+  foreach box [$region getBoundaries] {
+    set region_area($name) [expr {$region_area($name) + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+  }
+  set row_area  [expr {$row_area - $region_area($name)}]
+  set cell_area [expr {$cell_area - $member_area($name)}]
+}
+set share      [expr {$cell_area / $row_area}]
+foreach name [array names region_area] {
+  set share [expr {max($share, $member_area($name) / $region_area($name))}]
+}
+set density    [expr {min(0.90, $share + 0.15)}]
 
-global_placement -timing_driven -routability_driven -density $density
+# At the top, the routability estimate counts the tiles over the slices,
+# where only M7 is open to it. It read 1.4 to 1.5 wherever the cells stood,
+# inflated nothing, and left the router's state behind, which slowed the
+# repair after it past 20 minutes. A buffer that timing-driven placement
+# keeps belongs to no group, and the fences would push it out of its region.
+# A level with regions is placed for wire length, and repair follows.
+if {[llength [$block getRegions]]} {
+  global_placement -density $density
+} else {
+  global_placement -timing_driven -routability_driven -density $density
+}
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# The scan enable reaches every flop, 14,800 pins at the top. Repair built
+# its Steiner tree again after each buffer that it added, and stalled there
+# for over 20 minutes. One buffer first takes the loads in each 15 um tile,
+# and stands at their center. The enable is bounded at half the 100 MHz
+# shift cycle.
+set scan_flop  [lindex [get_cells -filter "ref_name =~ SDFH*"] 0]
+set scan_net   [get_nets -of_objects [get_pins -of_objects $scan_flop -filter "name == SE"]]
+set tile       [expr {15.0 * $dbu}]
+foreach pin [get_pins -of_objects $scan_net -filter "direction == input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set key    [expr {int($x / $tile)}]_[expr {int($y / $tile)}]
+  lappend tile_loads($key) $pin
+  lappend tile_x($key) $x
+  lappend tile_y($key) $y
+}
+foreach key [array names tile_loads] {
+  set count  [llength $tile_loads($key)]
+  if {$count > 1} {
+    set x      [expr {[tcl::mathop::+ {*}$tile_x($key)] / $count / $dbu}]
+    set y      [expr {[tcl::mathop::+ {*}$tile_y($key)] / $count / $dbu}]
+    insert_buffer -buffer_cell $buffer -net $scan_net -load_pins $tile_loads($key) \
+      -location [list $x $y] -buffer_name scan_enable_$key -net_name scan_enable_$key
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 repair_design
-detailed_placement
+
+# Setup repair aims 20 ps past zero, which the legalization below and the
+# clock tree's skew may take back.
+repair_timing -setup -setup_margin 20
+
+# A cell that repair added belongs to no group. One that stands in a region
+# joins it, or legalization would move it out of the fence.
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box    [$inst getBBox]
+  set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y      [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region [$block getRegions] {
+    foreach region_box [$region getBoundaries] {
+      if {$x >= [$region_box xMin] && $x <= [$region_box xMax]
+          && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+        [$region getGroups] addInst $inst
+      }
+    }
+  }
+}
+
+# Repair puts repeaters on the straight line between pins, and some stand
+# over a slice, where no row is. Those beside a fence must go round it to
+# the spine, up to 100 um away.
+detailed_placement -max_displacement {120 120}
 optimize_mirroring
+
+# Port buffers and repair cells join the supplies
+global_connect
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -138,6 +253,17 @@ puts $file [format "%-28s %10.1f um2" "Core less blockages" $free_area]
 puts $file [format "%-28s %10.1f %%" "Utilization" [expr {100 * ($cell_area + $macro_area) / $free_area}]]
 puts $file [format "%-28s %10.1f %%" "Cells outside macros" [expr {100 * $cell_area / ($free_area - $macro_area)}]]
 puts $file [format "%-28s %10.2f" "Global placement density" $density]
+foreach region [$block getRegions] {
+  set area 0.0
+  foreach inst [[$region getGroups] getInsts] {
+    set area [expr {$area + [box_area [$inst getBBox]]}]
+  }
+  set boundary 0.0
+  foreach box [$region getBoundaries] {
+    set boundary [expr {$boundary + [box_area $box]}]
+  }
+  puts $file [format "%-28s %10.1f %%" "Region [$region getName]" [expr {100 * $area / $boundary}]]
+}
 foreach {vt tag} {LVT L RVT R SLVT SL} {
   puts $file [format "%-28s %10d %6.1f %%" "$vt cells" $vt_count($tag) [expr {100.0 * $vt_count($tag) / $cells}]]
 }

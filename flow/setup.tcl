@@ -46,6 +46,10 @@ set tie_low    [list TIELOx1_ASAP7_75t_$vt_tag L]
 set buffer     BUFx2_ASAP7_75t_$vt_tag
 set tap_cell   TAPCELL_ASAP7_75t_$vt_tag
 
+# Signal routing layers. M1 carries the rails and the cells' own pins, and
+# the top leaves M8 and M9 to its supply mesh.
+set signal_layers [dict get {hz_slice M2-M6 hz_top M2-M7} $level]
+
 # The platform bars the fractional sizes. DFFHQx4 has no scan twin, the
 # asynchronous flop none at all, and scan flops and clock gates come from
 # the scan swap and the RTL only.
