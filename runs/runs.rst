@@ -77,6 +77,19 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not measured
 
+   * - Placement with fenced regions
+       (`Top placement with fenced regions`_)
+     - hz_top
+     - 3d154cf
+     - place
+     - -33.2
+     - -410.5
+     - not run
+     - not run
+     - not run
+     - 9,486
+
+.. _Top placement with fenced regions: top_placement_regions.rst
 .. _Slice scan chains, clock tree and route: slice_first_clock_tree.rst
 .. _First placement of the slice: slice_first_placement.rst
 .. _First placement of the top: top_first_placement.rst
