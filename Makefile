@@ -16,7 +16,7 @@ export THREADS
 # RTL files of a level, as its design description lists them
 rtl_files     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 SLICE_VIEWS  := $(addprefix build/hz_slice/abstract/,hz_slice.lef hz_slice_ss.lib hz_slice_tt.lib hz_slice_ff.lib)
-SLICE_ABSTRACT_SOURCE := 4_place.odb
+SLICE_ABSTRACT_SOURCE := 5_cts.odb
 
 checkpoint_synth     := 1_synth.v
 checkpoint_floorplan := 2_floorplan.odb
@@ -31,7 +31,7 @@ checkpoint_place     := 4_place.odb
 help:
 	@echo "make slice-STAGE        one stage of hz_slice and the stages before it"
 	@echo "make top-STAGE          one stage of hz_top, and the slice's abstract it needs"
-	@echo "                        STAGE is synth, floorplan, pdn or place"
+	@echo "                        STAGE is synth, floorplan, pdn, place, scan, cts or route"
 	@echo "make slice-abstract     abstract LEF and SS, TT and FF timing views of the slice"
 	@echo "make model              model checks of the ordering rules"
 	@echo "THREADS=$(THREADS)              threads of each OpenROAD run"
@@ -72,8 +72,10 @@ build/%/stamps/place: build/%/3_pdn.odb flow/place.tcl flow/layout_image.py flow
 build/hz_slice/stamps/abstract: build/hz_slice/$(SLICE_ABSTRACT_SOURCE) flow/abstract.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
 	$(hash)
 
-# The top reads the slice's views from its floorplan on.
-build/hz_top/stamps/floorplan build/hz_top/stamps/pdn build/hz_top/stamps/place: $(SLICE_VIEWS)
+# The top reads the slice's views from its floorplan on. The floorplan and
+# the grid use the outline and pins alone, and placement times the paths.
+build/hz_top/stamps/floorplan build/hz_top/stamps/pdn: build/hz_slice/abstract/hz_slice.lef
+build/hz_top/stamps/place: $(SLICE_VIEWS)
 
 FORCE:
 

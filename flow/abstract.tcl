@@ -21,6 +21,11 @@ puts -nonewline $file $text
 close $file
 set ::env(SDC) $views/hz_slice.views.sdc
 
+# A view taken after the clock tree times the tree. Taken from placement,
+# its clock-to-output arcs left out the slice's insertion delay, and hold
+# repair at the top put 11,050 buffers on the slice outputs and still
+# missed by 136 ps at FF.
+set ::clock_tree_built [expr {$::env(ABSTRACT_SOURCE) ne "4_place.odb"}]
 read_design $out_dir/$::env(ABSTRACT_SOURCE)
 estimate_parasitics -placement
 

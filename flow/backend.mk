@@ -1,37 +1,50 @@
 # ============================================================================
 # backend.mk
-# Slice scan stitching, clock tree and routing stages
+# Scan stitching, clock tree and routing stages
 # ============================================================================
 
-# make slice-scan, slice-cts and slice-route, through the slice-STAGE rule
+# make LEVEL-scan, LEVEL-cts and LEVEL-route, through the slice-STAGE and
+# top-STAGE rules
 checkpoint_scan  := 4_scan.odb
 checkpoint_cts   := 5_cts.odb
 checkpoint_route := 6_route.odb
 
+# The slice stitches four chains of its own, and the top stitches its
+# segments through the slices' chains.
+scan_script_hz_slice := scan_stitch
+scan_script_hz_top   := scan_stitch_top
+
+# The top builds its trees with the slices' clock pins off them, and feeds
+# those pins from the root afterwards.
+cts_script_hz_slice  := cts
+cts_script_hz_top    := cts_top
+
 # ----------------------------------------------------------------------------
 # Input hashes
 # ----------------------------------------------------------------------------
-build/hz_slice/stamps/scan: build/hz_slice/4_place.odb flow/scan_stitch.tcl flow/scan_chains.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
+build/%/stamps/scan: build/%/4_place.odb flow/$$(scan_script_$$*).tcl flow/scan_chains.tcl flow/regions.tcl flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
 
-build/hz_slice/stamps/cts: build/hz_slice/4_scan.odb flow/cts.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
+build/%/stamps/cts: build/%/4_scan.odb flow/$$(cts_script_$$*).tcl flow/clock_report.tcl flow/regions.tcl flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
 
-build/hz_slice/stamps/route: build/hz_slice/5_cts.odb flow/route.tcl flow/route_timing.tcl flow/clock_report.tcl flow/scan_chains.tcl flow/layout_image.py flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
+build/%/stamps/route: build/%/5_cts.odb flow/route.tcl flow/route_timing.tcl flow/clock_report.tcl flow/scan_chains.tcl flow/regions.tcl flow/layout_image.py flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
+
+build/hz_top/stamps/scan build/hz_top/stamps/cts build/hz_top/stamps/route: $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-build/hz_slice/4_scan.odb: build/hz_slice/stamps/scan
-	$(call openroad,hz_slice,scan_stitch,ss,4_scan)
+build/%/4_scan.odb: build/%/stamps/scan
+	$(call openroad,$*,$(scan_script_$*),ss,4_scan)
 
 # Setup is repaired at SS and hold at FF in one session.
-build/hz_slice/5_cts.odb: build/hz_slice/stamps/cts
-	$(call openroad,hz_slice,cts,ss ff,5_cts)
+build/%/5_cts.odb: build/%/stamps/cts
+	$(call openroad,$*,$(cts_script_$*),ss ff,5_cts)
 
 # Routed timing is read with one corner a session, as sign-off reads it.
-build/hz_slice/6_route.odb: build/hz_slice/stamps/route
-	$(call openroad,hz_slice,route,ss ff,6_route)
-	$(call openroad,hz_slice,route_timing,ss,6_route_timing_ss)
-	$(call openroad,hz_slice,route_timing,ff,6_route_timing_ff)
+build/%/6_route.odb: build/%/stamps/route
+	$(call openroad,$*,route,ss ff,6_route)
+	$(call openroad,$*,route_timing,ss,6_route_timing_ss)
+	$(call openroad,$*,route_timing,ff,6_route_timing_ff)

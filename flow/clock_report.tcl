@@ -59,6 +59,9 @@ proc arrivals {pins corner} {
 
 proc arrival_line {label times} {
   set count [llength $times]
+  if {$count == 0} {
+    return [format "%-26s %6d" $label 0]
+  }
   set mean  [expr {[tcl::mathop::+ {*}$times] / $count}]
   set low   [tcl::mathfunc::min {*}$times]
   set high  [tcl::mathfunc::max {*}$times]

@@ -1,10 +1,11 @@
 # ============================================================================
 # cts.tcl
-# Slice clock tree with setup and hold repair
+# Clock tree with setup and hold repair
 # ============================================================================
 
 source flow/setup.tcl
 source flow/clock_report.tcl
+source flow/regions.tcl
 
 read_design $out_dir/4_scan.odb
 
@@ -12,7 +13,8 @@ set block      [ord::get_db_block]
 set reports    $out_dir/reports
 
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]
-set_routing_layers -signal M2-M6 -clock M4-M6
+set clock_layers [dict get {hz_slice M4-M6 hz_top M4-M7} $level]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -31,7 +33,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-detailed_placement
+join_regions
+detailed_placement -max_displacement {120 120}
 estimate_parasitics -placement
 
 report_clocks $reports/cts_clock_before_repair.txt $corners
@@ -50,7 +53,8 @@ set hold_margin 10
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-detailed_placement
+join_regions
+detailed_placement -max_displacement {120 120}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
@@ -60,9 +64,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set port_skew [report_clocks $reports/cts_clock.txt $corners]
 
-report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap fanout} \
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/cts_setup_paths.txt
-report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew cap fanout} \
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/cts_hold_paths.txt
 
 set clock_buffers 0

@@ -1,18 +1,17 @@
 # ============================================================================
 # route.tcl
-# Slice global and detailed routing with fill
+# Global and detailed routing with fill
 # ============================================================================
 
 source flow/setup.tcl
 source flow/scan_chains.tcl
+source flow/regions.tcl
 
 # The tree is built, so the constraints count the port budgets from the
 # mean clock arrival.
 set ::clock_tree_built 1
 read_design $out_dir/5_cts.odb
 
-set block      [ord::get_db_block]
-set dbu        [$block getDbUnitsPerMicron]
 set reports    $out_dir/reports
 
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]
@@ -27,10 +26,11 @@ proc slack_line {label scene side} {
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# Signals stay on M2 to M6, the slice's own layers. The adjustment is the
-# kit's.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# Signals stay on the level's own layers, M2 to M6 in the slice and M2 to
+# M7 at the top. The adjustment is the kit's.
+set clock_layers [dict get {hz_slice M4-M6 hz_top M4-M7} $level]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 utl::teeStringBegin
 set failed [catch {global_route -congestion_iterations 30 \
@@ -55,11 +55,14 @@ set timing_lines [list \
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Setup is repaired with a margin, since the extracted wires of the first
+# routed slice read 21 ps worse at SS than the global routes.
 global_route -start_incremental
 repair_design
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
+join_regions
+detailed_placement -max_displacement {120 120}
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
@@ -73,7 +76,7 @@ close $file
 puts [read [open $reports/route_global_timing.txt]]
 
 # Detailed routing starts only when setup is nearly met, since it takes
-# half an hour and cannot recover slack.
+# about two hours here and cannot recover slack.
 set setup_floor -20.0
 set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 if {$setup_wns < $setup_floor} {
@@ -122,24 +125,28 @@ if {[file exists $reports/route_drc.rpt]} {
   close $file
 }
 
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
+utl::teeStringBegin
+report_wire_length -summary -detailed_route
+set length_text [utl::teeStringEnd]
+set wire_length 0.0
+set layer_lines {}
+foreach {line layer value} [regexp -all -inline -line {^(M\d+)\s+([\d.]+)um.*$} $length_text] {
+  set wire_length [expr {$wire_length + $value}]
+  lappend layer_lines [format "%-32s %10.0f um" "Wire length, $layer" $value]
 }
 
 set file [open $reports/route_summary.txt w]
 puts $file [format "%-32s %10d" "Global routing overflow" $overflow]
 puts $file [format "%-32s %10d" "Router violations" $violations]
 puts $file [format "%-32s %10d" "Antenna violations" $antenna_nets]
-puts $file [format "%-32s %10.0f um" "Signal wire length" [expr {$wire_length / double($dbu)}]]
+puts $file [format "%-32s %10.0f um" "Wire length" $wire_length]
+puts $file [join $layer_lines "\n"]
 puts $file [format "%-32s %10.1f min" "Detailed routing time" $route_minutes]
 close $file
 puts [read [open $reports/route_summary.txt]]
 
-report_scan_chains 4 $reports/route_scan_chains.txt $reports/route_scan_order.txt
+set chains     [dict get {hz_slice 4 hz_top 8} $level]
+report_scan_chains $chains $reports/route_scan_chains.txt $reports/route_scan_order.txt
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -147,7 +154,7 @@ report_scan_chains 4 $reports/route_scan_chains.txt $reports/route_scan_order.tx
 write_def $out_dir/6_route.def
 exec klayout -zz -r flow/layout_image.py -rd def_file=$out_dir/6_route.def \
   -rd png=$reports/route.png -rd width=1600 \
-  -rd lefs=[join [list $tech_lef {*}$cell_lefs $macro_lef] " "]
+  -rd lefs=[join [list $tech_lef {*}$cell_lefs $macro_lef {*}[glob -nocomplain $slice_views/hz_slice.lef]] " "]
 
 if {$violations > 0 || $antenna_nets > 0} {
   error "Routing left $violations router violations and $antenna_nets antenna violations"

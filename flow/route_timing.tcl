@@ -1,6 +1,6 @@
 # ============================================================================
 # route_timing.tcl
-# Routed slice timing at one corner, extracted
+# Routed timing at one corner, extracted
 # ============================================================================
 
 source flow/setup.tcl
@@ -31,9 +31,9 @@ read_spef $spef
 # Reports
 # ----------------------------------------------------------------------------
 report_clocks $reports/route_clock_$corner.txt $corner
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/route_setup_paths_$corner.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/route_hold_paths_$corner.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/route_electrical_$corner.txt

@@ -18,6 +18,12 @@ proc scan_loads {net inverters buffers latches} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+        lappend found [list block $iterm $inverters $buffers $latches]
+      }
+      continue
+    }
     if {[string match SDF* $master]} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inverters $buffers $latches]
@@ -67,8 +73,29 @@ proc report_scan_chains {chain_count summary_file order_file} {
     set last_box [$bterm getBBox]
     set last_name ""
 
-    while {[llength $next] == 1 && [lindex $next 0 0] eq "flop"} {
+    set segments 0
+    while {[llength $next] == 1 && [lindex $next 0 0] in {flop block}} {
       lassign [lindex $next 0] kind inst hop_inverters hop_buffers hop_latches
+
+      # A hardened block's chain is traced in its own report. Its scan_in
+      # leads on to the scan_out of the same index.
+      if {$kind eq "block"} {
+        set block_inst [$inst getInst]
+        set index    [string map {scan_in scan_out} [[$inst getMTerm] getName]]
+        set out_term [$block_inst findITerm $index]
+        incr inversions $hop_inverters
+        incr buffers $hop_buffers
+        incr latches $hop_latches
+        incr segments
+        puts $order [format "%d %5d %s/%s %d block" $k $flops [$block_inst getName] [[$inst getMTerm] getName] $inversions]
+        if {[info exists seen_block([$block_inst getName]/$index)] || [$out_term getNet] eq "NULL"} {
+          lappend faults "chain $k passes [$block_inst getName] $index twice or leaves it unconnected"
+          break
+        }
+        set seen_block([$block_inst getName]/$index) $k
+        set next [scan_loads [$out_term getNet] 0 0 0]
+        continue
+      }
       if {[info exists seen([$inst getName])]} {
         lappend faults "chain $k passes [$inst getName] twice"
         break
@@ -101,7 +128,7 @@ proc report_scan_chains {chain_count summary_file order_file} {
       set length [expr {$length + (abs([$box xMin] + [$box xMax] - [$last_box xMin] - [$last_box xMax]) + abs([$box yMin] + [$box yMax] - [$last_box yMin] - [$last_box yMax])) / (2.0 * $dbu)}]
     }
     set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
-    lappend rows [list $k $flops $inversions $polarity $buffers $latches $length $last_name]
+    lappend rows [list $k $flops $segments $inversions $polarity $buffers $latches $length $last_name]
   }
   close $order
 
@@ -117,16 +144,18 @@ proc report_scan_chains {chain_count summary_file order_file} {
   }
 
   set file [open $summary_file w]
-  puts $file [format "%-6s %6s %11s %9s %8s %8s %10s  %s" \
-    Chain Flops Inversions Polarity Buffers Latches "Length um" "Last flop"]
+  puts $file [format "%-6s %6s %6s %11s %9s %8s %8s %10s  %s" \
+    Chain Flops Blocks Inversions Polarity Buffers Latches "Length um" "Last flop"]
   foreach row $rows {
-    lassign $row k flops inversions polarity buffers latches length last_name
-    puts $file [format "%-6d %6d %11d %9s %8d %8d %10.1f  %s" \
-      $k $flops $inversions $polarity $buffers $latches $length $last_name]
+    lassign $row k flops segments inversions polarity buffers latches length last_name
+    puts $file [format "%-6d %6d %6d %11d %9s %8d %8d %10.1f  %s" \
+      $k $flops $segments $inversions $polarity $buffers $latches $length $last_name]
   }
   puts $file ""
-  puts $file "Inversions count every QN and inverter from scan_in to scan_out. A flop"
-  puts $file "holds the scan_in bit inverted as often as its order line says."
+  puts $file "Inversions count every QN and inverter from scan_in to scan_out, outside"
+  puts $file "the hardened blocks. A flop holds the scan_in bit inverted as often as"
+  puts $file "its order line says. Blocks counts the block chains that a chain passes,"
+  puts $file "each traced in the block's own report."
   puts $file "Length is the Manhattan distance from pin to pin along the chain."
   puts $file [format "Faults: %d" [llength $faults]]
   foreach fault $faults {

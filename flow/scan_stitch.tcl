@@ -164,7 +164,7 @@ for {set k 0} {$k < $chains} {incr k} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-      set net  [odb::dbNet_create $block "scan_lockup_$latches"]
+      set net  [odb::dbNet_create $block "scan_lockup_out_$latches"]
       [$latch findITerm Q] connect $net
       incr latches
     }

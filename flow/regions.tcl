@@ -1,0 +1,26 @@
+# ============================================================================
+# regions.tcl
+# Fenced region membership of added cells
+# ============================================================================
+
+# A cell that a stage adds belongs to no group. One that stands in a fenced
+# region joins it, or legalization would move it out of the fence.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box    [$inst getBBox]
+    set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y      [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach region_box [$region getBoundaries] {
+        if {$x >= [$region_box xMin] && $x <= [$region_box xMax]
+            && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+          [$region getGroups] addInst $inst
+        }
+      }
+    }
+  }
+}
