@@ -56,11 +56,19 @@ module hz_raster_port
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
+  // A slot's clock runs while the slot is empty and next to be written, so
+  // that the gate's enable comes from registers alone. Gated by the push,
+  // it followed the raster valid and missed the gate's early clock by
+  // 108 ps after the clock tree.
+  logic [1:0]                           slot_load;
+
   for (genvar k = 0; k < 2; k++) begin : g_slot
+
+    assign slot_load[k] = ~slot_valid[k] & (write_slot == k[0]);
 
     hz_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (slot_push[k]),
+      .enable      (slot_load[k]),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[k])
