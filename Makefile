@@ -34,6 +34,10 @@ help:
 	@echo "                        STAGE is synth, floorplan, pdn, place, scan, cts or route"
 	@echo "make slice-abstract     abstract LEF and SS, TT and FF timing views of the slice"
 	@echo "make model              model checks of the ordering rules"
+	@echo "make xsim, mbist-sim    four-state and memory BIST simulations of the netlists"
+	@echo "make scan-sim-slice, scan-sim-top   scan shift simulation through every chain"
+	@echo "make flat-sta           flat timing of the top with every slice"
+	@echo "make targets-slice, targets-top, ir-summary   floorplan, clock and IR targets"
 	@echo "THREADS=$(THREADS)              threads of each OpenROAD run"
 	@echo "Outputs go to build/LEVEL: checkpoints, logs/ and reports/."
 
@@ -116,6 +120,13 @@ $(SLICE_VIEWS) &: build/hz_slice/stamps/abstract
 # Scan chains, clock tree and routing of the slice
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Own checks on netlists and layouts
+# ----------------------------------------------------------------------------
+include tests/simulation.mk
+include tests/scan.mk
+include flow/reports.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
