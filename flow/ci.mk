@@ -5,7 +5,7 @@
 
 CI_THREADS   ?= 8
 CI_OUT       ?= build/ci
-CI_CHECKS    ?= lock,design,bench,mutants
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 CI_PLACED    ?= build/hz_slice/4_place.odb
 CI_TOP_SYNTH ?= build/hz_top/1_synth.v
 
