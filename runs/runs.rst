@@ -89,6 +89,40 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - 9,486
 
+   * - Scan, clock tree, routing, 16 entries a bank
+       (`Slice scan, clock tree and routing`_)
+     - hz_slice
+     - ae0595a
+     - detailed route
+     - 0 (+13.0)
+     - 0
+     - +3.9 at FF
+     - 0
+     - 1 router
+     - 3,615
+   * - First clock trees (`First top clock trees`_)
+     - hz_top
+     - before ae0595a
+     - clock tree
+     - -247.0
+     - -1,346
+     - met at FF
+     - not run
+     - not run
+     - not measured
+   * - Clock tree with both fixes (`First top clock trees`_)
+     - hz_top
+     - ae0595a, RTL 64fc722
+     - clock tree
+     - -95.2
+     - -263.7
+     - met at FF
+     - not run
+     - not run
+     - 10,669
+
+.. _Slice scan, clock tree and routing: slice_scan_clock_route.rst
+.. _First top clock trees: top_clock_tree.rst
 .. _Top placement with fenced regions: top_placement_regions.rst
 .. _Slice scan chains, clock tree and route: slice_first_clock_tree.rst
 .. _First placement of the slice: slice_first_placement.rst
