@@ -120,6 +120,7 @@ $(SLICE_VIEWS) &: build/hz_slice/stamps/abstract
 # Scan chains, clock tree and routing of the slice
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+include flow/final.mk
 
 # ----------------------------------------------------------------------------
 # Own checks on netlists and layouts

@@ -7,6 +7,7 @@ source flow/setup.tcl
 
 set views      $out_dir/abstract
 set corner     [lindex $corners 0]
+set source     $::env(ABSTRACT_SOURCE)
 file mkdir $views
 
 # write_timing_model counts a port's driving cell into every arc, so the
@@ -21,17 +22,106 @@ puts -nonewline $file $text
 close $file
 set ::env(SDC) $views/hz_slice.views.sdc
 
-# A view taken after the clock tree times the tree. Taken from placement,
-# its clock-to-output arcs left out the slice's insertion delay, and hold
-# repair at the top put 11,050 buffers on the slice outputs and still
-# missed by 136 ps at FF.
-set ::clock_tree_built [expr {$::env(ABSTRACT_SOURCE) ne "4_place.odb"}]
-read_design $out_dir/$::env(ABSTRACT_SOURCE)
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+# The final slice is timed on its extracted wires of this corner, with the
+# tree propagated. A checkpoint before the tree is timed on placement
+# estimates with an ideal clock.
+if {![string match 4_* $source]} {
+  set ::clock_tree_built 1
+}
+read_design $out_dir/$source
+
+if {$source eq "6_final.odb"} {
+  set spef $out_dir/final/hz_slice_$corner.spef
+  read_spef $spef
+  read_sdc $::env(SDC)
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name hz_slice_$corner -cell_name hz_slice $views/hz_slice_$corner.lib
 
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Difference of two rectangles, as up to four rectangles
+proc rect_minus {rect cut} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cut cx0 cy0 cx1 cy1
+  if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+    return [list $rect]
+  }
+  set low  [expr {max($y0, $cy0)}]
+  set high [expr {min($y1, $cy1)}]
+  set pieces {}
+  if {$cy0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $cy0]
+  }
+  if {$cy1 < $y1} {
+    lappend pieces [list $x0 $cy1 $x1 $y1]
+  }
+  if {$cx0 > $x0} {
+    lappend pieces [list $x0 $low $cx0 $high]
+  }
+  if {$cx1 < $x1} {
+    lappend pieces [list $cx1 $low $x1 $high]
+  }
+  return $pieces
+}
+
 # The outline is the same at every corner, so the slow session writes it.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/hz_slice.lef
+  # Notch by layer, in um: the floorplan's routing obstructions, and its
+  # placement blockage for the layers that only cells draw
+  set block      [ord::get_db_block]
+  set dbu        [$block getDbUnitsPerMicron]
+  set notch      {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+      set box [$blockage getBBox]
+      set cell_notch [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict set notch [[$box getTechLayer] getName] \
+      [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+
+  # The bloated obstructions cover the whole bounding box on every layer that
+  # the slice uses. The notch is cut out of them, so that the abstract has the
+  # slice's L outline and leaves the notch open to the neighbor's macro.
+  set full_lef   $views/hz_slice.bloated.lef
+  write_abstract_lef -bloat_occupied_layers $full_lef
+
+  set file [open $full_lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set in_obs 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set cut $cell_notch
+      if {[dict exists $notch $layer]} {
+        set cut [dict get $notch $layer]
+      }
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      foreach piece [rect_minus [list $x0 $y0 $x1 $y1] $cut] {
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+      }
+      continue
+    }
+    lappend output $line
+  }
+  set file [open $views/hz_slice.lef w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  file delete $full_lef
 }

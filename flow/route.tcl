@@ -156,6 +156,8 @@ exec klayout -zz -r flow/layout_image.py -rd def_file=$out_dir/6_route.def \
   -rd png=$reports/route.png -rd width=1600 \
   -rd lefs=[join [list $tech_lef {*}$cell_lefs $macro_lef {*}[glob -nocomplain $slice_views/hz_slice.lef]] " "]
 
-if {$violations > 0 || $antenna_nets > 0} {
-  error "Routing left $violations router violations and $antenna_nets antenna violations"
+# The ECO stage reroutes the nets of any router violation and fails if one
+# is left, so the stage ends here with the extraction still to come.
+if {$antenna_nets > 0} {
+  error "Routing left $antenna_nets antenna violations"
 }
