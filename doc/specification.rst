@@ -531,7 +531,13 @@ reaches every register behind a closed gate (design review, finding
 R5). Each macro has a gate on ``rclk``, enabled by its read enable, and
 a gate on ``wclk``, enabled by its write enable. Register groups that
 share an enable, such as FIFO and buffer entries, scoreboard banks and
-counters, have a gate each.
+counters, have a gate each. A skid-buffer slot's gate is open while the
+slot is empty and next to be written, so that its enable comes from
+registers and not from the raster valid input.
+
+The ECO stage of the slice gives a macro's clock gate the next drive
+strength (``ICGx2``) where the ``ICGx1`` misses the slew limit at the
+macro's clock pin.
 
 Resets
 ------
