@@ -14,6 +14,29 @@ set handoff    $out_dir/final
 file mkdir $handoff
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# The scan stitch named its input buffers and their nets with a bus index,
+# which the SPEF writes escaped and sign-off's reader then missed on those
+# eight nets. Placement named each scan enable buffer and its net alike,
+# which Verilog forbids. Both get plain names here.
+set block      [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regsub {^(scan_in_buffer)\[(\d+)\]$} $name {\1_\2} plain]} {
+    $inst rename $plain
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regsub {^(scan_in_buffered)\[(\d+)\]$} $name {\1_\2} plain]} {
+    $net rename $plain
+  } elseif {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Database and layout
 # ----------------------------------------------------------------------------
 # Both are written before extraction, which drops the router's patches.

@@ -121,6 +121,19 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - 10,669
 
+   * - First full sign-off run of the slice
+       (`First full sign-off run of the slice`_)
+     - hz_slice
+     - e759503
+     - signoff run
+     - +13.0
+     - 0
+     - +3.9 at FF
+     - 0
+     - 0 in DRC, 1 router
+     - 3,562
+
+.. _First full sign-off run of the slice: slice_signoff_first.rst
 .. _Slice scan, clock tree and routing: slice_scan_clock_route.rst
 .. _First top clock trees: top_clock_tree.rst
 .. _Top placement with fenced regions: top_placement_regions.rst

@@ -66,6 +66,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains to the scan ports after placement"
 
+# Lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the scan stitch puts a DLLx1 lockup latch on the launching clock wherever a chain passes from one gating domain to the next; it passes data only while that clock is low"
+
 # ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------

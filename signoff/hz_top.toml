@@ -127,6 +127,12 @@ scheme = "qualified"
 from   = ["response_rdata[*]_reg", "response_error_reg"]
 reason = "the read data and response hold still while the acknowledge is up, and hclk samples them only once the synchronized acknowledge is seen"
 
+# Lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the scan stitch puts a DLLx1 lockup latch on the launching clock wherever a chain passes from one gating domain to the next; it passes data only while that clock is low"
+
 # ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------
