@@ -31,8 +31,11 @@ checkpoint_place     := 4_place.odb
 help:
 	@echo "make slice-STAGE        one stage of hz_slice and the stages before it"
 	@echo "make top-STAGE          one stage of hz_top, and the slice's abstract it needs"
-	@echo "                        STAGE is synth, floorplan, pdn, place, scan, cts or route"
-	@echo "make slice-abstract     abstract LEF and SS, TT and FF timing views of the slice"
+	@echo "                        STAGE is synth, floorplan, pdn, place, scan, cts, route,"
+	@echo "                        eco, final or gds"
+	@echo "make slice-abstract     early abstract and timing views of the slice for the top"
+	@echo "make slice-views        hand-off abstract and timing views of the final slice"
+	@echo "make signoff            both levels to GDS, signoff run at each, and the own checks"
 	@echo "make model              model checks of the ordering rules"
 	@echo "make xsim, mbist-sim    four-state and memory BIST simulations of the netlists"
 	@echo "make scan-sim-slice, scan-sim-top   scan shift simulation through every chain"
@@ -128,6 +131,7 @@ include flow/final.mk
 include tests/simulation.mk
 include tests/scan.mk
 include flow/reports.mk
+include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

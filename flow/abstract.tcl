@@ -5,9 +5,11 @@
 
 source flow/setup.tcl
 
-set views      $out_dir/abstract
+# Views of the final slice are the hand-off views and go with its other
+# hand-off files. Earlier ones let the top start before the slice is routed.
 set corner     [lindex $corners 0]
 set source     $::env(ABSTRACT_SOURCE)
+set views      [expr {$source eq "6_final.odb" ? "$out_dir/final" : "$out_dir/abstract"}]
 file mkdir $views
 
 # write_timing_model counts a port's driving cell into every arc, so the

@@ -44,6 +44,16 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The builder gives the trees' upper nets a double-spacing rule. Global
+# routing of the top then gave those rules up one net at a time, each time
+# with another round of extra iterations of about four minutes, so the
+# rules are taken off here.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Slice clock
 # ----------------------------------------------------------------------------
@@ -83,6 +93,91 @@ puts [read [open $reports/cts_slice_clock.txt]]
 join_regions
 detailed_placement -max_displacement {120 120}
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers behind clock gates
+# ----------------------------------------------------------------------------
+# The builder balances each gated branch only coarsely. The port registers
+# behind one depth port's or raster slot's clock gate came out together, up
+# to 44 ps before or 42 ps after the mean arrival at SS, with 30 ps allowed.
+# Each such gate's clock input therefore moves one tree level up while its
+# port registers are late, and gets a buffer while they are early.
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+set gate_ports [dict create]
+foreach pin [port_registers] {
+  set iterm  [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  set driver [clock_driver $iterm]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [clock_driver [[$driver getInst] findITerm A]]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend gate_ports [[$driver getInst] getName] $pin
+  }
+}
+
+# The mean comes first, since it brings the arrivals up to date.
+proc port_offset {pins} {
+  set mean   [mean_clock_arrival clk ss]
+  set times  [arrivals $pins ss]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+}
+
+set skew_window 12.0
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
+set skew_lines {}
+dict for {gate pins} $gate_ports {
+  set inst   [$block findInst $gate]
+  set before [port_offset $pins]
+  set offset $before
+  set moves  {}
+  for {set step 0} {$step < 4 && abs($offset) > $skew_window} {incr step} {
+    set clock_pin [$inst findITerm CLK]
+    set driver [clock_driver $clock_pin]
+    if {$offset > 0} {
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [[[$driver getInst] findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      lappend moves up
+    } else {
+      set sta_pin [get_pins "[string map {\\ {}} $gate]/CLK"]
+      lassign [$clock_pin getAvgXY] found x y
+      set name   gate_delay_${step}_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $gate] _]
+      insert_buffer -buffer_cell [$delay_buffer getName] -load_pins $sta_pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $name
+      [[$inst findITerm CLK] getNet] setSigType CLOCK
+      lappend moves buffer
+    }
+    estimate_parasitics -placement
+    set offset [port_offset $pins]
+  }
+  lappend skew_lines [format "%-64s %8.1f ps %8.1f ps  %s" [string map {\\ {}} $gate] $before $offset \
+    [expr {[llength $moves] ? [join $moves ,] : "unchanged"}]]
+}
+
+join_regions
+detailed_placement -max_displacement {120 120}
+estimate_parasitics -placement
+
+set file [open $reports/cts_gate_skew.txt w]
+puts $file [format "%-64s %11s %11s  %s" "Clock gate of port registers" "Before" "After" "Changes"]
+puts $file [join $skew_lines "\n"]
+close $file
+puts [read [open $reports/cts_gate_skew.txt]]
+
+# The mean arrival has moved, so the port budgets are read again.
+read_sdc $::env(SDC)
 
 report_clocks $reports/cts_clock_before_repair.txt $corners
 

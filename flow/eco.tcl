@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Slice timing, slew and routing ECO on the routed database
+# Timing, slew and routing ECO on the routed database
 # ============================================================================
 
 source flow/setup.tcl
@@ -12,8 +12,9 @@ set block      [ord::get_db_block]
 set reports    $out_dir/reports
 
 set_dont_use [lsearch -all -inline -not $dont_use SDF*]
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set clock_layers [dict get {hz_slice M4-M6 hz_top M4-M7} $level]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 proc slack_line {label scene side} {
   set scene [sta::find_scene $scene]

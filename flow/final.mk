@@ -1,9 +1,10 @@
 # ============================================================================
 # final.mk
-# Slice ECO, final database, GDS and hand-off views
+# ECO, final database, GDS and hand-off views
 # ============================================================================
 
-# make slice-eco, slice-final and slice-gds, through the slice-STAGE rule
+# make LEVEL-eco, LEVEL-final and LEVEL-gds, through the slice-STAGE and
+# top-STAGE rules
 checkpoint_eco   := 6_eco.odb
 checkpoint_final := 6_final.odb
 checkpoint_gds   := 6_final.gds
@@ -11,57 +12,92 @@ checkpoint_gds   := 6_final.gds
 PYTHON_EXE      ?= python3
 ASAP7           := $(FLOW_HOME)/platforms/asap7
 SLICE_FINAL     := build/hz_slice/final
-SLICE_SPEF      := $(addprefix $(SLICE_FINAL)/hz_slice_,ss.spef tt.spef ff.spef)
-SLICE_HANDOFF   := $(addprefix $(SLICE_FINAL)/hz_slice,.def .v .physical.v .sdc) $(SLICE_SPEF)
+SLICE_HANDOFF_VIEWS := $(addprefix $(SLICE_FINAL)/hz_slice,.lef _ss.lib _tt.lib _ff.lib)
+
+# Hand-off files of a level
+handoff = $(addprefix build/$(1)/final/$(1),.def .v .physical.v .sdc _ss.spef _tt.spef _ff.spef)
 
 # Kit views for the GDS. The table macro has no layout in the kit, so its
-# cell stays empty in the GDS, as the platform's own flow allows it.
+# cell stays empty in the GDS, as the platform's own flow allows it. The
+# top adds the slice's abstract and the slice's own GDS.
 GDS_LEFS        := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                    $(addprefix $(ASAP7)/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
                    $(ASAP7)/lef/fakeregfile_128x64.lef
 GDS_CELLS       := $(addprefix $(ASAP7)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_128x64
 
+gds_lefs_hz_slice  := $(GDS_LEFS)
+gds_cells_hz_slice := $(GDS_CELLS)
+gds_lefs_hz_top    := $(GDS_LEFS) build/hz_slice/abstract/hz_slice.lef
+gds_cells_hz_top   := $(GDS_CELLS) build/hz_slice/6_final.gds
+
 .PHONY: slice-views slice-gds-faults
 
-slice-views: $(SLICE_VIEWS)
+slice-views: $(SLICE_HANDOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Input hashes
 # ----------------------------------------------------------------------------
-build/hz_slice/stamps/eco: build/hz_slice/6_route.odb build/hz_slice/6_route_ss.spef build/hz_slice/6_route_ff.spef flow/eco.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
+build/%/stamps/eco: build/%/6_route.odb build/%/6_route_ss.spef build/%/6_route_ff.spef flow/eco.tcl flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
 
-build/hz_slice/stamps/final: build/hz_slice/6_eco.odb flow/final.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
+build/%/stamps/final: build/%/6_eco.odb flow/final.tcl flow/clock_report.tcl flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
 
-build/hz_slice/stamps/gds: $(SLICE_FINAL)/hz_slice.def flow/gds.py FORCE
+
+build/hz_slice/stamps/views: build/hz_slice/6_final.odb $(filter %.spef,$(call handoff,hz_slice)) flow/abstract.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE
 	$(hash)
 
 # Views of the final slice are timed on its extracted SPEF.
 ifeq ($(SLICE_ABSTRACT_SOURCE),6_final.odb)
-build/hz_slice/stamps/abstract: $(SLICE_SPEF)
+build/hz_slice/stamps/abstract: $(filter %.spef,$(call handoff,hz_slice))
 endif
+
+build/hz_top/stamps/eco build/hz_top/stamps/final: $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 # The routed stage extracts its SS and FF parasitics along with the database.
-build/hz_slice/6_route_ss.spef build/hz_slice/6_route_ff.spef: build/hz_slice/6_route.odb ;
+build/%/6_route_ss.spef build/%/6_route_ff.spef: build/%/6_route.odb ;
 
 # Setup is repaired at SS and hold at FF in one session.
-build/hz_slice/6_eco.odb: build/hz_slice/stamps/eco
-	$(call openroad,hz_slice,eco,ss ff,6_eco)
+build/%/6_eco.odb: build/%/stamps/eco
+	$(call openroad,$*,eco,ss ff,6_eco)
 
-build/hz_slice/6_final.odb $(SLICE_HANDOFF) &: build/hz_slice/stamps/final
-	$(call openroad,hz_slice,final,ss tt ff,6_final)
+# final_rule LEVEL
+define final_rule
+build/$(1)/6_final.odb $(call handoff,$(1)) &: build/$(1)/stamps/final
+	$$(call openroad,$(1),final,ss tt ff,6_final)
+endef
+$(eval $(call final_rule,hz_slice))
+$(eval $(call final_rule,hz_top))
 
-# gds_stream LEF files, GDS files, report, output
-gds_stream = $(PYTHON_EXE) flow/gds.py --def $(SLICE_FINAL)/hz_slice.def --tech $(ASAP7)/KLayout/asap7.lyt \
-  $(addprefix --lef ,$(1)) $(addprefix --gds ,$(2)) --allow-empty '$(GDS_ALLOW_EMPTY)' --report $(3) --out $(4)
+# gds_stream LEVEL, LEF files, GDS files, report, output
+gds_stream = $(PYTHON_EXE) flow/gds.py --def build/$(1)/final/$(1).def --tech $(ASAP7)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(2)) $(addprefix --gds ,$(3)) --allow-empty '$(GDS_ALLOW_EMPTY)' --report $(4) --out $(5)
 
-build/hz_slice/6_final.gds: build/hz_slice/stamps/gds
-	$(call run,hz_slice,6_final_gds,$(call gds_stream,$(GDS_LEFS),$(GDS_CELLS),build/hz_slice/reports/gds.txt,$@))
+# gds_rule LEVEL. The rules are written out for each level, since the
+# top's GDS needs the slice's, and make applies no pattern rule twice in
+# one chain.
+define gds_rule
+build/$(1)/stamps/gds: build/$(1)/final/$(1).def flow/gds.py $(gds_lefs_$(1)) $(gds_cells_$(1)) FORCE
+	$$(hash)
+
+build/$(1)/6_final.gds: build/$(1)/stamps/gds
+	$$(call run,$(1),6_final_gds,$$(call gds_stream,$(1),$(gds_lefs_$(1)),$(gds_cells_$(1)),build/$(1)/reports/gds.txt,$$@))
+endef
+$(eval $(call gds_rule,hz_slice))
+$(eval $(call gds_rule,hz_top))
+
+# Hand-off views of the final slice, one corner a session
+$(SLICE_HANDOFF_VIEWS) &: build/hz_slice/stamps/views
+	$(call run,hz_slice,views_ss,LEVEL=hz_slice SDC=$(SDC_DIR)/hz_slice.flow.sdc CORNERS=ss \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/abstract.tcl)
+	$(call run,hz_slice,views_tt,LEVEL=hz_slice SDC=$(SDC_DIR)/hz_slice.flow.sdc CORNERS=tt \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/abstract.tcl)
+	$(call run,hz_slice,views_ff,LEVEL=hz_slice SDC=$(SDC_DIR)/hz_slice.flow.sdc CORNERS=ff \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/abstract.tcl)
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -70,7 +106,7 @@ build/hz_slice/6_final.gds: build/hz_slice/stamps/gds
 # fail the GDS check with the named kind of error.
 # gds_fault name, LEF files, GDS files, expected error
 define gds_fault
-	@if $(call gds_stream,$(2),$(3),build/hz_slice/faults/$(1).txt,build/hz_slice/faults/$(1).gds) \
+	@if $(call gds_stream,hz_slice,$(2),$(3),build/hz_slice/faults/$(1).txt,build/hz_slice/faults/$(1).gds) \
 	    > build/hz_slice/faults/$(1).log 2>&1; then \
 	  echo "missed    $(1)"; exit 1; \
 	elif grep -q '^ERROR $(4) ' build/hz_slice/faults/$(1).txt; then \

@@ -1,6 +1,6 @@
 # ============================================================================
 # final.tcl
-# Slice final database, netlists, parasitics and constraints
+# Final database, netlists, parasitics and constraints
 # ============================================================================
 
 source flow/setup.tcl
@@ -43,7 +43,7 @@ foreach net [$block getNets] {
 global_connect
 check_placement -verbose
 write_db $out_dir/6_final.odb
-write_def $handoff/hz_slice.def
+write_def $handoff/$level.def
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -58,8 +58,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $handoff/hz_slice.v
-write_verilog -include_pwr_gnd $handoff/hz_slice.physical.v
+write_verilog -remove_cells $physical_only $handoff/$level.v
+write_verilog -include_pwr_gnd $handoff/$level.physical.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -70,18 +70,18 @@ write_verilog -include_pwr_gnd $handoff/hz_slice.physical.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner $corners {
-  write_spef $handoff/hz_slice_$corner.spef
+  write_spef $handoff/${level}_$corner.spef
 }
 
 # The constraints are read again on the extracted wires, so that the port
 # budgets refer to the register nearest the mean arrival, and the SPEF once
 # more after them, since a load set after it is timed wrongly until then.
 foreach corner $corners {
-  read_spef -corner $corner $handoff/hz_slice_$corner.spef
+  read_spef -corner $corner $handoff/${level}_$corner.spef
 }
 read_sdc $::env(SDC)
 foreach corner $corners {
-  read_spef -corner $corner $handoff/hz_slice_$corner.spef
+  read_spef -corner $corner $handoff/${level}_$corner.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -89,7 +89,7 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # Written as resolved on the final layout, with the mean-arrival reference
 # pin and the derates in place.
-write_sdc -no_timestamp $handoff/hz_slice.sdc
+write_sdc -no_timestamp $handoff/$level.sdc
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -44,7 +44,7 @@ set south      [concat [port_names {retire0_* retire2_* retire4_* retire6_*}] \
                        [port_names depth*] \
                        [port_names {retire1_* retire3_* retire5_* retire7_*}]]
 set west       [concat [port_names ahb_*] [port_names {hclk hresetn clk rst_n}] \
-                       [port_names {mbist_* test_mode scan_*}]]
+                       [port_names {mbist_* test_mode scan_en}]]
 
 # ----------------------------------------------------------------------------
 # Region members
@@ -272,8 +272,13 @@ set control_channel [expr {$control_pitch - $side}]
 set width      [expr {2 * $side + $spine}]
 set stack      [expr {2 * $plain_pitch + $control_pitch + $side}]
 
+# The north region stands over the spine's north end, 36 um to either side.
+# The crossbar's paths to all eight slices converge there, and spread over
+# the die's width in a band 13 um tall, they overflowed its horizontal
+# tracks in global routing by over 4,500 and spilled over the slices.
+set region_width [dict create south $width north [expr {min($width, $spine + 2 * 36.0)}]]
 foreach region {south north} {
-  set rows_height [expr {$area($region) / $utilization / $width}]
+  set rows_height [expr {$area($region) / $utilization / [dict get $region_width $region]}]
   set band($region) [expr {ceil(max(10.0, $margin + $rows_height + $halo) / $pin_grid) * $pin_grid}]
 }
 set height     [expr {$band(south) + $stack + $band(north)}]
@@ -323,15 +328,18 @@ foreach entry $slices {
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-# Each region spans the die's width and fences its members. Cells that
-# placement adds later join the region that they stand in.
+# The south and control regions span the die's width, the north region the
+# spine's north end. Each fences its members, and cells that placement adds
+# later join the region that they stand in. The control region reaches into
+# the spine above and below its channel as far as it needs.
 set control_y  [expr {[lindex $row_y 2] + $side}]
 set channel_area [expr {$width * ($control_channel - 2 * $halo)}]
 set extension  [expr {max(0.0, $area(control) / $utilization - $channel_area) / $spine / 2}]
 set extension  [expr {ceil($extension / 0.27) * 0.27}]
 set boxes [dict create \
   south   [list [list 0 $margin $width [expr {$band(south) - $halo}]]] \
-  north   [list [list 0 [expr {$height - $band(north) + $halo}] $width [expr {$height - $margin}]]] \
+  north   [list [list [expr {($width - [dict get $region_width north]) / 2}] [expr {$height - $band(north) + $halo}] \
+                      [expr {($width + [dict get $region_width north]) / 2}] [expr {$height - $margin}]]] \
   control [list [list 0 [expr {$control_y + $halo}] $width [expr {$control_y + $control_channel - $halo}]] \
                 [list $side [expr {$control_y + $halo - $extension}] [expr {$side + $spine}] \
                       [expr {$control_y + $halo}]] \
@@ -370,7 +378,51 @@ place_edge_pins $north north [expr {$center - $span}] [expr {$center + $span}] {
 set span       [expr {[llength $south] * $pin_pitch / 2}]
 place_edge_pins $south south [expr {$center - $span}] [expr {$center + $span}] {M5 M7}
 
+# Scan pins stand on the west edge of the band nearest their chain's ends.
+# The stitch cuts the top's scan flops by count from south to north, a
+# quarter to each row of slices, and chain K's scan input joins the band
+# that holds the middle of its quarter. With every scan pin in the control
+# channel, the inputs of the chains that start in the south band missed
+# setup by 95 ps at SS on the wire alone. Chain K's scan output follows
+# slice K's last chain and joins the band next to that slice's row.
+set flop_count [dict create south 0 control 0 north 0]
+foreach inst $flops {
+  if {$label($inst) ne "free"} {
+    dict incr flop_count $label($inst)
+  }
+}
+set total      [tcl::mathop::+ {*}[dict values $flop_count]]
+set pin_bands  [dict create \
+  south   [list [expr {$margin + $halo}] [expr {$band(south) - $halo}]] \
+  control [list $control_y [expr {$control_y + $control_channel}]] \
+  north   [list [expr {$height - $band(north) + $halo}] [expr {$height - $margin - $halo}]]]
+set row_band   {north control control south}
+set band_pins  [dict create south {} control {} north {}]
+for {set k 0} {$k < 8} {incr k} {
+  set middle   [expr {(3 - $k / 2 + 0.5) / 4.0 * $total}]
+  set counted  0
+  foreach region {south control north} {
+    incr counted [dict get $flop_count $region]
+    if {$counted >= $middle} {
+      break
+    }
+  }
+  dict lappend band_pins $region "scan_in\[$k\]"
+  dict lappend band_pins [lindex $row_band [expr {$k / 2}]] "scan_out\[$k\]"
+}
+set scan_lines {}
+dict for {region pins} $band_pins {
+  lappend scan_lines [format "%-30s %s" "Scan pins, $region" [lsort -dictionary $pins]]
+}
+
+lappend west   {*}[lsort -dictionary [dict get $band_pins control]]
 place_edge_pins $west west $control_y [expr {$control_y + $control_channel}] {M4 M6}
+foreach region {south north} {
+  set pins     [lsort -dictionary [dict get $band_pins $region]]
+  if {[llength $pins]} {
+    place_edge_pins $pins west {*}[dict get $pin_bands $region] {M4 M6}
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Ties
@@ -417,6 +469,7 @@ foreach region $regions {
   puts $file [format "%-30s %10.1f um2 %6d cells %6.1f %% of %.0f um2" "Region $region" \
     $area($region) [llength $members($region)] [expr {100 * $area($region) / $box_area}] $box_area]
 }
+puts $file [join $scan_lines "\n"]
 close $file
 puts [read [open $out_dir/reports/floorplan.txt]]
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # gds.py
-# Slice GDS from the final DEF and the kit's cells
+# GDS from the final DEF, the kit's cells and hardened blocks
 # ============================================================================
 
 import argparse
@@ -85,13 +85,19 @@ layout.read(args.def_file, options)
 top_index = layout.cell(design).cell_index()
 
 # Cells keep only the kit's layout, so the LEF views are cleared before the
-# GDS files are merged in. Vias stay as the DEF reader built them.
+# GDS files are merged in. Vias stay as the DEF reader built them. A block's
+# GDS holds the kit's cells as well, and each cell is filled only once:
+# the cleared views are marked as ghosts, which a read fills, and any cell
+# that a later file brings again is skipped.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith(lefdef.via_cellname_prefix):
         cell.clear()
+        cell.ghost_cell = True
 
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in args.gds:
-    layout.read(path)
+    layout.read(path, merge)
 
 final = db.Layout()
 final.dbu = layout.dbu

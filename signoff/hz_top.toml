@@ -53,11 +53,13 @@ load_ff    = 5
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The hand-off views of the final slice. The top's own flow starts from the
+# slice's views after its clock tree, so that it need not wait for routing.
 [[macro]]
 name = "hz_slice"
-lef  = "build/hz_slice/abstract/hz_slice.lef"
+lef  = "build/hz_slice/final/hz_slice.lef"
 gds  = "build/hz_slice/6_final.gds"
-lib  = { slow = "build/hz_slice/abstract/hz_slice_ss.lib", typical = "build/hz_slice/abstract/hz_slice_tt.lib", fast = "build/hz_slice/abstract/hz_slice_ff.lib" }
+lib  = { slow = "build/hz_slice/final/hz_slice_ss.lib", typical = "build/hz_slice/final/hz_slice_tt.lib", fast = "build/hz_slice/final/hz_slice_ff.lib" }
 
 # The kit's model of the table macro has other ports than its LEF and Liberty
 [[macro]]
