@@ -79,15 +79,65 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Slice clock delay
+# ----------------------------------------------------------------------------
+# Fed from the root, the slices' registers stood 20 to 110 ps before the
+# top's mean arrival at SS, and hold repair on the paths from the slices
+# into the spine stopped at its limit of 11,665 buffers. Each slice's clock
+# pin therefore takes a chain of buffers until the slice's registers, at
+# the insertion delay of its view, stand just before the top's mean.
+set file [open $slice_views/hz_slice_ss.lib]
+set tree_paths [regexp -all -inline \
+  {timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} [read $file]]
+close $file
+set insertion  {}
+foreach {match value} $tree_paths {
+  lappend insertion $value
+}
+if {[llength $insertion] != 2} {
+  error "$slice_views/hz_slice_ss.lib gives [llength $insertion] clock tree paths, expected min and max"
+}
+set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+set slice_lead 10.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_tag]
+
+proc slice_pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin    [get_pins [[$iterm getInst] getName]/clk]
+  set found  [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $found clk ss] * 1e12}]
+}
+
 set mean       [mean_clock_arrival clk ss]
 set file [open $reports/cts_slice_clock.txt w]
 puts $file [format "%-32s %10.1f ps" "Mean register arrival, SS" $mean]
+puts $file [format "%-32s %10.1f ps" "Slice insertion delay, SS view" $slice_insertion]
+puts $file [format "%-32s %10s %10s %10s" "Clock pin, SS" Before After Buffers]
 foreach iterm $slice_terms {
-  set pin    [get_pins [[$iterm getInst] getName]/clk]
-  set found  [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  puts $file [format "%-32s %10.1f ps" "[[$iterm getInst] getName] clock pin, SS" [expr {[dict get $found clk ss] * 1e12}]]
+  set inst   [$iterm getInst]
+  set before [slice_pin_arrival $iterm]
+  set target [expr {$mean - $slice_lead - $slice_insertion}]
+  lassign [$iterm getAvgXY] found x y
+  set count  0
+  set arrival $before
+  set step   0.0
+  while {$count < 16 && $target - $arrival > $step / 2} {
+    set pin    [get_pins [$inst getName]/clk]
+    set name   slice_clock_delay_${count}_[$inst getName]
+    insert_buffer -buffer_cell [$delay_master getName] -load_pins $pin \
+      -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name $name
+    [$iterm getNet] setSigType CLOCK
+    set previous $arrival
+    set arrival [slice_pin_arrival $iterm]
+    set step   [expr {max($step, $arrival - $previous)}]
+    incr count
+  }
+  puts $file [format "%-32s %7.1f ps %7.1f ps %10d" [$inst getName] $before $arrival $count]
 }
 close $file
+estimate_parasitics -placement
 puts [read [open $reports/cts_slice_clock.txt]]
 
 join_regions
@@ -189,7 +239,9 @@ report_clocks $reports/cts_clock_before_repair.txt $corners
 set hold_margin 10
 
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold repair at the top may add more buffers than the default fifth of
+# the cells, since every raster, depth and slice path starts at the mean.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 
 join_regions
 detailed_placement -max_displacement {120 120}

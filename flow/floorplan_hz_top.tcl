@@ -49,18 +49,23 @@ set west       [concat [port_names ahb_*] [port_names {hclk hresetn clk rst_n}] 
 # ----------------------------------------------------------------------------
 # Region members
 # ----------------------------------------------------------------------------
-# The south band holds the landing buffers, the merge crossbar and the depth
-# ports, the north band the raster skid buffers and the input crossbar, and
-# the channel between rows 1 and 2 the register block, the AHB slave and the
-# BIST controller. Registers join by name. Synthesis names the output
+# The south band holds the landing buffers, the merge crossbar, the depth
+# ports and the register block with its request and response registers,
+# the north band the raster skid buffers and the input crossbar, and the
+# channel between rows 1 and 2 the AHB slave, its port registers and the
+# BIST controller. The register block's 1,280 counter bits and their read
+# multiplexer stood in the channel at first, and global routing overflowed
+# there by over 17,000 units where the spine crosses it. The request
+# registers follow the block, since their decode reaches its counters
+# within one cycle. Registers join by name. Synthesis names the output
 # registers of a module after the top's wires, so those are listed as well,
 # and the last spine stage before each landing buffer after the buffer's
 # inputs, so that stage is left to the stage rule below.
 set region_registers {
-  south   {g_spine*.u_landing_buffer.* u_merge_xbar.* g_depth*.u_depth_port.* depth*_reg}
+  south   {g_spine*.u_landing_buffer.* u_merge_xbar.* g_depth*.u_depth_port.* depth*_reg u_reg_block.*
+           request*_reg response*_reg acknowledge_reg}
   north   {g_raster*.u_raster_port.* u_input_xbar.* rast*_ready_reg}
-  control {u_reg_block.* u_ahb_slave.* u_mbist_ctrl.* ahb_*_reg request*_reg response*_reg
-           acknowledge_reg main_reset_reg table_ready_reg slice_clear*_reg mbist_*_reg
+  control {u_ahb_slave.* u_mbist_ctrl.* ahb_*_reg main_reset_reg table_ready_reg slice_clear*_reg mbist_*_reg
            bist_address*_reg bist_enable_reg bist_pattern_reg bist_read_reg bist_write_reg}
 }
 set region_ports {

@@ -133,6 +133,32 @@ measures them. Area is the standard cell area after that stage.
      - 0 in DRC, 1 router
      - 3,562
 
+   * - Sign-off with final names, before the ECO
+       (`Slice sign-off with final names, before the ECO`_)
+     - hz_slice
+     - ed58106
+     - signoff run
+     - +13.0
+     - 0
+     - +3.9 at FF
+     - 0
+     - 0 in DRC, 1 router
+     - 3,562
+
+   * - Centred north region, gated port balance
+       (`Top with a centred north region and balanced gated ports`_)
+     - hz_top
+     - ed58106, tree of this record's commit
+     - clock tree, global route probe
+     - -101.4
+     - -3,174.8
+     - met at FF
+     - 62,162
+     - not run
+     - not measured
+
+.. _Top with a centred north region and balanced gated ports: top_north_region.rst
+.. _Slice sign-off with final names, before the ECO: slice_signoff_names.rst
 .. _First full sign-off run of the slice: slice_signoff_first.rst
 .. _Slice scan, clock tree and routing: slice_scan_clock_route.rst
 .. _First top clock trees: top_clock_tree.rst

@@ -24,14 +24,14 @@ SCAN_LIBERTY        ?= $(foreach vt,LVT RVT SLVT, \
   $(SCAN_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 # Slice
-SCAN_SLICE_NETLIST  ?= build/hz_slice/6_final.v
+SCAN_SLICE_NETLIST  ?= build/hz_slice/final/hz_slice.v
 SCAN_SLICE_ORDER    ?= build/hz_slice/reports/route_scan_order.txt
 SCAN_SLICE_SUMMARY  ?= $(subst scan_order,scan_chains,$(SCAN_SLICE_ORDER))
 SCAN_SLICE_CHAINS   ?= 4
 SCAN_SLICE_SDC      ?= sdc/hz_slice.shift.sdc
 
 # Top, whose chains pass the slices' chains as the slice reports give them
-SCAN_TOP_NETLIST    ?= build/hz_top/6_final.v
+SCAN_TOP_NETLIST    ?= build/hz_top/final/hz_top.v
 SCAN_TOP_ORDER      ?= build/hz_top/reports/route_scan_order.txt
 SCAN_TOP_SUMMARY    ?= $(subst scan_order,scan_chains,$(SCAN_TOP_ORDER))
 SCAN_TOP_CHAINS     ?= 8
