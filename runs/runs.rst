@@ -157,6 +157,30 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not measured
 
+   * - ECO on the routed slice (`Slice ECO on the routed database`_)
+     - hz_slice
+     - e2bbcb7
+     - ECO
+     - 0 (+12.2)
+     - 0
+     - +9.2 at FF
+     - 0
+     - 1 router
+     - not measured
+
+   * - Register block in the south band
+       (`Top with a centred north region and balanced gated ports`_)
+     - hz_top
+     - e2bbcb7
+     - clock tree
+     - 0 (+0.1)
+     - 0
+     - +19.2 at FF
+     - not run
+     - not run
+     - not measured
+
+.. _Slice ECO on the routed database: slice_eco.rst
 .. _Top with a centred north region and balanced gated ports: top_north_region.rst
 .. _Slice sign-off with final names, before the ECO: slice_signoff_names.rst
 .. _First full sign-off run of the slice: slice_signoff_first.rst

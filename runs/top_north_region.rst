@@ -8,13 +8,13 @@ Result
 ======
 
 ``make top-route THREADS=6`` on commit ed58106 and the clock tree
-stage of this record's commit placed and clock-treed the top, and
-global routing then left overflow. The top has no detailed routing yet.
-Placement now meets setup, and port registers behind clock gates stand
-near the mean arrival, but two problems remain that a later run must
-solve: the spine's crossing with the control channel overflows in
-global routing, and the port paths lose about 60 ps to the 5% clock
-derates on a 584 ps tree.
+stage of commit e2bbcb7 placed and clock-treed the top, and global
+routing then left overflow at the spine's crossing with the channel
+between rows 1 and 2. The port paths lost about 60 ps to the 5% clock
+derates on a 584 ps tree. A further run with the register block moved
+to the south band (section Register block in the south band) met setup
+and hold after the clock tree, with port registers 26.6 ps from the mean
+arrival. The top has no detailed routing yet.
 
 The runs compare as follows. The earlier column is the run record First
 top clock trees, fourth run.
@@ -131,9 +131,76 @@ The worst path, -101.4 ps, runs from slice 4's last scan chain to
 ``scan_out[4]``. The flow's SDC times the scan ports at the 909 ps
 clock, while sign-off's shift mode times them at 10 ns.
 
+Register block in the south band
+=================================
+
+The nets in the overflowing cells at the spine's crossing with the
+channel were mostly the register block's: its 40 event counters of 32
+bits, their clock gates and the read multiplexer that gathers 1,280
+bits into the AHB read data, packed into a strip 9.8 um tall. The
+register block now stands in the south band, and with it the request and
+response registers of the AHB crossing, since the request's decode
+reaches the counters within one cycle. With the request registers left
+in the channel, placement missed setup by 153.5 ps on
+``u_reg_block.access_reg`` to the counter write enables. With them in
+the south band, the AHB inputs from the west edge reach them through
+the slave's decode and missed by 164.9 ps at placement, on the 2.5 ns
+clock with half of it given to the outside. The clock tree stage's
+setup repair then met every path.
+
+The runs compare as follows.
+
+================================  =======================  ================================================
+Figure                            Counters in the channel  Counters and request registers in the south band
+================================  =======================  ================================================
+Die                               233.28 x 504.53 um       233.28 x 513.74 um
+South band                        38.78 um                 48.00 um
+Control region                    1,322.6 um2              125.6 um2
+Placement setup WNS, SS           +18.7 ps                 -164.9 ps (AHB inputs)
+Mean insertion delay, SS          584.4 ps                 535.6 ps
+Register arrival spread, SS       133.5 ps                 107.2 ps
+Port registers from the mean, SS  37.5 ps                  26.6 ps
+Hold buffers                      9,499                    8,967
+Setup WNS after the tree, SS      -101.4 ps                0.0 (worst +0.1 ps)
+Hold WNS after the tree, FF       0.0                      0.0 (worst +19.2 ps)
+================================  =======================  ================================================
+
+The shorter tree, 48.8 ps less at SS, came with the smaller spread and
+gave the port paths back most of what the derates took. The worst path
+left after the tree is inside the register block (+0.1 ps).
+
+The same global routing probe on this tree left 47,479 units of
+overflow, 40,880 of them on M3. The crossing at the channel is clear,
+and the first 11,496 reported cells put 11,736 units of vertical
+overflow on cells of zero capacity over the slices, most of them along
+the west edge (x 0 to 60 um), where the scan and test nets run from the
+pins at the bands and the channel. A cell over a slice shows no
+vertical capacity there although the slice's abstract obstructs only M1
+to M6 and M7 carries only the supply straps. Why the global router
+counts no M7 track over the slices has not been found, and the plan's
+crossbar paths on M7 over the slices depend on it.
+
+::
+
+   Layer   Resource   Demand   Usage   Overflow (register block south, probe)
+   M2        975103   251551   25.8%    1295
+   M3       1246592   660978   53.0%   40880
+   M4       1022691   257298   25.2%     837
+   M5        933593   382177   40.9%    3508
+   M6        698086    98767   14.1%     428
+   M7        622237   198938   32.0%     531
+
+The last segment of chain 2 now ends on
+``u_reset_sync_hclk.u_sync.first_reg``, whose output then enters slice
+2's first chain. The slice's stitch refuses a chain that ends on a
+synchronizer's first stage. The top's stitch has no such check yet, and
+whether sign-off's crossing check objects to this hop is not known.
+
 Not checked
 ===========
 
-The route stage's own global routing, with 30 extra iterations, was
-still running when this record was written. No detailed routing, GDS or
-sign-off run of the top exists.
+The route stage on the first tree of this record was stopped in its
+global routing, after 13 of its 30 extra iterations, once the probe had
+shown where the overflow lay. The route stage on the last tree was in
+its extra iterations of global routing when this record was written. No
+detailed routing, GDS or sign-off run of the top exists.
