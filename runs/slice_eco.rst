@@ -101,6 +101,14 @@ Worst static IR drop             0.52%            0.52% (3.64 mV)
 Port registers from the mean     19.4 ps          19.2 ps
 ===============================  ===============  ===============
 
+The own simulations then ran on the final netlist of this run, with
+the top's synthesized netlist around it where a top is needed.
+``make mbist-sim`` passes on all 32 macros and names slice 5, macro 2
+for the planted stuck bit (``MBIST_MAP 0x00400000``), ``make xsim``
+finds no control output unknown after reset (800 fragments sent, 799
+received in the window), and ``make scan-sim-slice`` shifts through all
+four chains of 1,161 flops.
+
 DRC judged no marker in the 36 windows that it drew, beside 23,286
 markers in rules that stock blocks break too. No row went to
 ``runs/signoff.csv``, since the run is not a pass. The ECO wrote no

@@ -53,9 +53,15 @@ the die, while the crossbar's paths to all eight slices converge at the
 spine's north end.
 
 The north region now stands over the spine's north end, 36 um to either
-side, at the same utilization, which makes the band 27.65 um tall. The
-same probe on this run's tree left 62,162 units, 1,757 of them in the
-north band. Placement setup went from -33.2 ps to +18.7 ps.
+side, at the same utilization, which makes the band 27.65 um tall, as
+the placed layout below shows.
+
+.. image:: img/hz_top_place_north.png
+   :width: 300
+   :alt: placed top with the north region centred over the spine
+
+The same probe on this run's tree left 62,162 units, 1,757 of them in
+the north band. Placement setup went from -33.2 ps to +18.7 ps.
 
 ::
 
@@ -164,6 +170,14 @@ Hold buffers                      9,499                    8,967
 Setup WNS after the tree, SS      -101.4 ps                0.0 (worst +0.1 ps)
 Hold WNS after the tree, FF       0.0                      0.0 (worst +19.2 ps)
 ================================  =======================  ================================================
+
+The placed layout of this run follows. The south band is taller and
+the channel between rows 1 and 2 holds only the AHB slave and the BIST
+controller.
+
+.. image:: img/hz_top_place_south_registers.png
+   :width: 300
+   :alt: placed top with the register block in the south band
 
 The shorter tree, 48.8 ps less at SS, came with the smaller spread and
 gave the port paths back most of what the derates took. The worst path
