@@ -41,8 +41,11 @@ move_synchronizer_segment_ends $reports/route_scan_swaps.txt
 # edge. The global router searches only a little beyond each pair of pins
 # that it joins, and kept such nets straight through the notches, 90 cells
 # of zero capacity each. The buffers and inverters on the side of the notch
-# with fewer of the net's pins move just past the notch's edge before
-# global routing. Clock nets are left to the tree and only counted.
+# with fewer of the net's pins move to their mirror image about the notch's
+# edge before global routing. Moved into one column just past the edge, as
+# at first, their nets jogged back over the slices beside that column.
+# Clock nets move too, since the AHB clock's buffers stood in the notch
+# columns of slices 4 and 6 and left its ten nets across both notches.
 set dbu        [$block getDbUnitsPerMicron]
 set notches    {}
 foreach obstruction [$block getObstructions] {
@@ -52,11 +55,9 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set step       [expr {round(0.54 * $dbu)}]
 
 set moved      0
 set unmoved    {}
-set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
@@ -91,10 +92,6 @@ foreach net [$block getNets] {
     if {![llength $below] || ![llength $above]} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
-      lappend clock_nets [$net getName]
-      break
-    }
     set sides [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [list $below $above]]
     set targets {}
     foreach side $sides {
@@ -118,9 +115,9 @@ foreach net [$block getNets] {
     foreach inst $targets {
       lassign [$inst getLocation] x y
       if {$left + $right < 2 * $die_centre} {
-        set x [expr {$right + $step}]
+        set x [expr {2 * $right - $x}]
       } else {
-        set x [expr {$left - $step - [[$inst getMaster] getWidth]}]
+        set x [expr {2 * $left - $x - [[$inst getMaster] getWidth]}]
       }
       $inst setLocation $x $y
       incr moved
@@ -135,10 +132,6 @@ set file [open $reports/route_notch_moves.txt w]
 puts $file "Cells moved past a notch's edge: $moved"
 puts $file "Signal nets beside a notch with no buffer or inverter to move: [llength $unmoved]"
 foreach name $unmoved {
-  puts $file "  $name"
-}
-puts $file "Clock nets beside a notch, left to the tree: [llength $clock_nets]"
-foreach name $clock_nets {
   puts $file "  $name"
 }
 close $file
