@@ -140,7 +140,7 @@ close $file
 # Global routing
 # ----------------------------------------------------------------------------
 # Signals stay on the level's own layers, M2 to M6 in the slice and M2 to
-# M7 at the top. The adjustment is the kit's.
+# M7 at the top, with the adjustments that routing_layers.tcl gives.
 set_global_routing_layers
 
 utl::teeStringBegin

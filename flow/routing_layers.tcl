@@ -9,15 +9,15 @@
 # them on M3. At the top it is given M8 with no capacity, which keeps M7
 # open over the slices and every guide on M7 or below. Detailed routing is
 # bounded to the signal layers in any case. Above M3 the top's wires are
-# long runs with few pins, and its layers keep 90% of their tracks, which
-# took the overflow after eight rounds from 6,800 to 1,200 together with the
-# clock nets' notch moves.
+# long runs with few pins, and M4 to M7 keep all their tracks. In probes of
+# eight rounds, the overflow fell from 6,200 at the kit's 0.25 to 1,400 at
+# 0.10 and 370 at none.
 proc set_global_routing_layers {} {
   set clock_layers [dict get {hz_slice M4-M6 hz_top M4-M7} $::level]
   if {$::level eq "hz_top"} {
     set_routing_layers -signal M2-M8 -clock $clock_layers
     set_global_routing_layer_adjustment M2-M3 0.25
-    set_global_routing_layer_adjustment M4-M7 0.10
+    set_global_routing_layer_adjustment M4-M7 0.0
     set_global_routing_layer_adjustment M8 1.0
   } else {
     set_routing_layers -signal $::signal_layers -clock $clock_layers
