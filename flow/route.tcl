@@ -14,7 +14,9 @@ set reports    $out_dir/reports
 # The global routing stage's overflow, for the summary
 set file [open $reports/route_global.txt]
 set overflow -1
-regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $file] -> overflow
+set global_text [read $file]
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_text -> overflow
+regexp -line {^Overflow after rerouting\s+(\d+)} $global_text -> overflow
 close $file
 
 # ----------------------------------------------------------------------------

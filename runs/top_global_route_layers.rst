@@ -124,6 +124,41 @@ The horizontal overflow gathers where the north band meets the spine
 registers in the north region down into the spine, which the router
 ran over slice 1 where no horizontal layer is open.
 
+Clock nets and the upper layers
+===============================
+
+The ten clock nets left beside the notches were the AHB clock's, whose
+repair buffers stood in channel A at x = 9 to 35 um, straight between
+the west edge's ``hclk`` pin and the AHB request registers in the south
+band. Each crossed two notches, 180 cells of zero capacity a net. The
+notch step now moves clock nets' buffers as well (148 cells in all),
+and moves each cell to its mirror image about the notch's edge, so that
+the moved cells keep their spread.
+
+The rest was ordinary congestion that the router resolved by running
+over cells of zero capacity. Four probes of eight extra iterations, each
+on ``build/hz_top/5_cts.odb`` at four threads, compare as follows. The
+adjustment is the share of tracks that global routing withholds on M4 to
+M7; M2 and M3 keep the kit's 0.25.
+
+=================================  ========  ========  ========  ========
+Probe                              1         2         3         4
+=================================  ========  ========  ========  ========
+Notch moves                        edge      edge      mirror    mirror
+Clock nets moved                   yes       yes       yes       yes
+Adjustment on M4 to M7             0.25      0.10      0.10      0
+Overflow on M6                     2,125     494       678       142
+Overflow on M7                     2,086     255       173       202
+Total overflow                     6,197     1,207     1,431     373
+Run time                           18 min    13 min    16 min    5 min
+=================================  ========  ========  ========  ========
+
+The adjustment decided it. Above M3 the top's wires are long runs with
+few pins, and M4 to M7 are 10 to 34% used over the die. The flow now
+gives M4 to M7 all their tracks at the top. What probe 4 left lay beside
+the notch of slice 6, on nets from channel A buffers just east of the
+notch to the south band, and at the east spine edge under the north band.
+
 Stage runs
 ==========
 
