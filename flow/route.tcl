@@ -16,7 +16,6 @@ set file [open $reports/route_global.txt]
 set overflow -1
 set global_text [read $file]
 regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_text -> overflow
-regexp -line {^Overflow after rerouting\s+(\d+)} $global_text -> overflow
 close $file
 
 # ----------------------------------------------------------------------------

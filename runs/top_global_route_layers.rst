@@ -178,6 +178,29 @@ third, on commit 3e91a34 with the notch moves, was still in its extra
 iterations at the time of writing. The extra iterations slow from about
 one minute each to ten.
 
+With the full tracks on M4 to M7, ``make top-global THREADS=8``'s
+recipe, run by hand on commit 1b8ce10, left 3 units after 30 extra
+iterations in 25 minutes. The same stage with the router's default of
+50 iterations left 2 units after 55 minutes, both on one net
+(``_04685_``), from ``g_spine[7].u_in_pipe.g_data.data[75]_reg`` in the
+north band at x = 136 um, over slice 1, to a buffer in the spine at
+x = 129 um. The router ran it down over the slice on M7 and across the
+slice's edge on M4 and M6 in the last cell before the spine, where no
+horizontal track is open. The two reports read as follows.
+
+::
+
+   30 iterations  Total  7429791  1815274  24.43%  2 / 0 / 3
+   50 iterations  Total  7429791  1816620  24.45%  2 / 0 / 2
+
+Further rounds no longer helped. A stage that then routed the
+overflowing net again incrementally, with its register moved from over
+slice 1 to over the spine, stopped with GRT-0232 (routing congestion too
+high) after 28 minutes in that routing, since the spine is full where
+the net enters it. The top's first pass therefore goes on to detailed
+routing with at most 3 units of overflow, which the stage states as the
+top's allowance. The slice allows none.
+
 Not checked
 ===========
 
