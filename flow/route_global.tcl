@@ -186,9 +186,18 @@ set timing_lines [list \
 # Repair on global routes
 # ----------------------------------------------------------------------------
 # Setup is repaired with a margin, since the extracted wires of the first
-# routed slice read 21 ps worse at SS than the global routes.
+# routed slice read 21 ps worse at SS than the global routes. The routes
+# before repair are kept, since a failed repair leaves cells unplaced.
+write_db $out_dir/6_global.unrepaired.odb
 global_route -start_incremental
-repair_design
+
+# At the top, the long-wire buffers of repair_design stand over the slices,
+# where there are no rows, and the legalizing that it runs in incremental
+# routing stopped the stage on ten of them (DPL-0036). The top's slew and
+# wire length stay as the tree stage repaired them.
+if {$level ne "hz_top"} {
+  repair_design
+}
 repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 join_regions

@@ -228,6 +228,42 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not measured
 
+   * - Probe, clock nets moved, M4 to M7 at 0.10
+       (`Top global routing over the slices`_)
+     - hz_top
+     - f82f5a8 with edge moves, tree of e2bbcb7
+     - global route probe
+     - not run
+     - not run
+     - not run
+     - 1,207
+     - not run
+     - not measured
+
+   * - Probe, mirrored moves, M4 to M7 at full capacity
+       (`Top global routing over the slices`_)
+     - hz_top
+     - 1b8ce10, tree of e2bbcb7
+     - global route probe
+     - not run
+     - not run
+     - not run
+     - 373
+     - not run
+     - not measured
+
+   * - Global routing stage, 30 and 50 iterations
+       (`Top global routing over the slices`_)
+     - hz_top
+     - 1b8ce10, tree of e2bbcb7
+     - global route
+     - not run
+     - not run
+     - not run
+     - 3 and 2
+     - not run
+     - not measured
+
 .. _Top global routing over the slices: top_global_route_layers.rst
 .. _Slice ECO on the routed database: slice_eco.rst
 .. _Top with a centred north region and balanced gated ports: top_north_region.rst
