@@ -189,6 +189,14 @@ set timing_lines [list \
 # routed slice read 21 ps worse at SS than the global routes. The routes
 # before repair are kept, since a failed repair leaves cells unplaced.
 write_db $out_dir/6_global.unrepaired.odb
+
+# The repair legalizes its new cells at once in incremental routing, before
+# they can join a region. With exclusive fences, 1,056 hold buffers of the
+# south band found no row outside the fences within reach (DPL-0036). The
+# fences are inclusive until the new cells have joined.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
 global_route -start_incremental
 
 # At the top, the long-wire buffers of repair_design stand over the slices,
@@ -201,6 +209,9 @@ if {$level ne "hz_top"} {
 repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 join_regions
+foreach region [$block getRegions] {
+  $region setRegionType EXCLUSIVE
+}
 detailed_placement -max_displacement {120 120}
 file delete -force $reports/route_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt

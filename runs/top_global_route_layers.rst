@@ -201,6 +201,16 @@ the net enters it. The top's first pass therefore goes on to detailed
 routing with at most 3 units of overflow, which the stage states as the
 top's allowance. The slice allows none.
 
+The next stage run, on commit 5768850, passed global routing with those
+3 units and then stopped in the repair on global routes. Run inside
+incremental routing, ``repair_design`` legalizes its new cells at once,
+within 500 sites and 100 rows, and ten of its long-wire buffers
+(``load_slew15040``, ``wire15041`` and others) stood over slices, where
+there are no rows (DPL-0036). At the top the stage now leaves
+``repair_design`` out, so the top's slew and wire length stay as the
+tree stage repaired them, and it writes the routes before repair to
+``6_global.unrepaired.odb``.
+
 Not checked
 ===========
 
