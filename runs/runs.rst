@@ -264,6 +264,18 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not measured
 
+   * - Global routing stage with repair, overflow allowed
+       (`Top global routing over the slices`_)
+     - hz_top
+     - 879e419, tree of e2bbcb7
+     - global route, stopped in hold repair
+     - +4.3 after repair (-116.0 before)
+     - not measured
+     - -38.0 at FF, unfinished (-95.3 before)
+     - 3
+     - not run
+     - not measured
+
 .. _Top global routing over the slices: top_global_route_layers.rst
 .. _Slice ECO on the routed database: slice_eco.rst
 .. _Top with a centred north region and balanced gated ports: top_north_region.rst

@@ -211,6 +211,22 @@ there are no rows (DPL-0036). At the top the stage now leaves
 tree stage repaired them, and it writes the routes before repair to
 ``6_global.unrepaired.odb``.
 
+The run of commit 879e419 then repaired setup from -116.0 ps to +4.3 ps
+at SS (25 ps margin, 44 cells resized, 8 buffers) and began hold repair
+at -95.3 ps WNS and -94,023 ps TNS at FF, where the tree stage had met
+hold by +19.2 ps on placement estimates. The worst endpoints were the
+register block's counter flops in the south band (``counter[*]_reg``, D
+and SI). After 1,410 rounds hold stood at -38.0 ps and -995 ps, and the
+legalizing inside the repair left 1,056 hold buffers unplaced
+(DPL-0036): a new cell joins no region until the stage's
+``join_regions``, and with exclusive fences no row outside them lay
+within reach of the south band. The stage now makes the fences
+inclusive until the new cells have joined. Why hold fell by 115 ps from
+the tree's estimate to the global routes has not been traced; the tree
+buffers that the notch step moves (ten on the AHB clock, and the main
+clock's trunk into the south band beside slice 6) and the detours round
+the notches are the first suspects.
+
 Not checked
 ===========
 
