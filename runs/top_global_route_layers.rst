@@ -174,8 +174,8 @@ since its detailed routing call used layer flags that the router refuses
 (DRT-0509). The second, ``make top-global THREADS=8`` on commit b26d4f1,
 was stopped by hand at extra iteration 25 of 30, after two hours and
 twenty minutes, together with a slice stage started by mistake. The
-third, on commit 3e91a34 with the notch moves, was still in its extra
-iterations at the time of writing. The extra iterations slow from about
+third, on commit 3e91a34 with the notch moves, ended with its session
+in the extra iterations. The extra iterations slow from about
 one minute each to ten.
 
 With the full tracks on M4 to M7, ``make top-global THREADS=8``'s
@@ -230,10 +230,15 @@ the notches are the first suspects.
 Not checked
 ===========
 
-No global routing of the top has converged, so the top has no detailed
-routing, no routed timing and no layout picture after routing. Whether
-30 iterations clear the overflow of the north band, and what the ten
-clock nets beside the notches need, is open. The register block stands
-in the south band since an earlier run, where its AHB paths cross two
-slice rows; with M7 now open over the slices, the plan's place in the
-channel between rows 1 and 2 may route, which has not been tried.
+No global routing stage of the top has finished, so the top has no
+``6_global.odb``, no detailed routing, no routed timing and no layout
+picture after routing. The stage with inclusive fences during repair,
+commit f24baf8, was still legalizing its hold buffers at the time of
+writing. A detailed routing probe started from
+``6_global.unrepaired.odb`` of commit 879e419 at 12 threads, outside the
+flow, to measure the router on the top; its first iteration took 36.5
+minutes and left 46,856 violations at a peak of 25.5 GB, and it was
+still running at the time of writing. The register block stands in the
+south band since an earlier run; with M7 open over the slices, the
+plan's place in the channel between rows 1 and 2 may route, which has
+not been tried.
