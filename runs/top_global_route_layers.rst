@@ -220,12 +220,26 @@ and SI). After 1,410 rounds hold stood at -38.0 ps and -995 ps, and the
 legalizing inside the repair left 1,056 hold buffers unplaced
 (DPL-0036): a new cell joins no region until the stage's
 ``join_regions``, and with exclusive fences no row outside them lay
-within reach of the south band. The stage now makes the fences
-inclusive until the new cells have joined. Why hold fell by 115 ps from
-the tree's estimate to the global routes has not been traced; the tree
-buffers that the notch step moves (ten on the AHB clock, and the main
-clock's trunk into the south band beside slice 6) and the detours round
-the notches are the first suspects.
+within reach of the south band. Commit f24baf8 makes the fences
+inclusive until the new cells have joined, and the same 1,056 buffers
+still failed there, so the fences are not the cause; the counters'
+corner of the south band is the likelier one, too full for a hold
+buffer within 500 sites and 100 rows. The stage went on past that
+error into the incremental rerouting that the repair ends with.
+
+The notch step does not cause the hold loss. On placement estimates at
+FF, the worst counters read the same before and after it, which leaves
+the global routes' parasitics, of the clock nets or of the data, as the
+cause; that has not been traced further.
+
+======================================  ==============  ==============
+Hold slack at FF, placement estimates   ``5_cts.odb``   after the step
+======================================  ==============  ==============
+``u_reg_block.counter[668]_reg/D``      +29.5 ps        +29.5 ps
+``u_reg_block.counter[559]_reg/D``      +18.9 ps        +18.9 ps
+``u_reg_block.counter[75]_reg/D``       +36.3 ps        +36.3 ps
+``request_address[8]_reg/D``            +54.3 ps        +55.0 ps
+======================================  ==============  ==============
 
 Not checked
 ===========
