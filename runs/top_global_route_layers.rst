@@ -250,9 +250,20 @@ picture after routing. The stage with inclusive fences during repair,
 commit f24baf8, was still legalizing its hold buffers at the time of
 writing. A detailed routing probe started from
 ``6_global.unrepaired.odb`` of commit 879e419 at 12 threads, outside the
-flow, to measure the router on the top; its first iteration took 36.5
-minutes and left 46,856 violations at a peak of 25.5 GB, and it was
-still running at the time of writing. The register block stands in the
+flow, to measure the router on the top. Its first iterations ran as
+follows, and it was still running at the time of writing.
+
+=========  ==========  ==========  ==========
+Iteration  Violations  Time        Peak memory
+=========  ==========  ==========  ==========
+0          46,856      36.5 min    25.5 GB
+1          20,178      49.1 min    26.2 GB
+2          21,111      27.0 min    26.2 GB
+=========  ==========  ==========  ==========
+
+At that rate the top's detailed routing does not converge within a
+working session, and the violations have not been read by place and
+rule. The register block stands in the
 south band since an earlier run; with M7 open over the slices, the
 plan's place in the channel between rows 1 and 2 may route, which has
 not been tried.
