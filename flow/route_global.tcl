@@ -126,12 +126,7 @@ foreach net [$block getNets] {
   }
 }
 join_regions
-
-# The legalizing that repair runs inside incremental routing reuses the
-# reach of the last detailed_placement, 500 sites and 100 rows by default,
-# and left hold buffers between slices and the south band unplaced
-# (DPL-0036). The reach set here also serves that repair.
-detailed_placement -max_displacement {120 120}
+detailed_placement
 check_placement -verbose
 set file [open $reports/route_notch_moves.txt w]
 puts $file "Cells moved past a notch's edge: $moved"

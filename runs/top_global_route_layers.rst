@@ -225,7 +225,15 @@ inclusive until the new cells have joined, and the same 1,056 buffers
 still failed there, so the fences are not the cause; the counters'
 corner of the south band is the likelier one, too full for a hold
 buffer within 500 sites and 100 rows. The stage went on past that
-error into the incremental rerouting that the repair ends with.
+error into the incremental rerouting that the repair ends with, and
+stopped there with DPL-0036 after 97 minutes in all. A further run with
+the notch step's legalizing given a reach of 120 um showed that the
+repair's own legalizing keeps 500 sites and 100 rows whatever the last
+``detailed_placement`` used. The counters' bins of 10 um in the south
+band stand at 61 to 69% of their area, so the unplaced buffers are more
+likely those that the repair put between the slices and the band, over
+a slice, than ones beside the counters; where they stood has not been
+read.
 
 The notch step does not cause the hold loss. On placement estimates at
 FF, the worst counters read the same before and after it, which leaves
