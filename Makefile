@@ -15,8 +15,12 @@ export THREADS
 
 # RTL files of a level, as its design description lists them
 rtl_files     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-SLICE_VIEWS  := $(addprefix build/hz_slice/abstract/,hz_slice.lef hz_slice_ss.lib hz_slice_tt.lib hz_slice_ff.lib)
-SLICE_ABSTRACT_SOURCE := 5_cts.odb
+# The top is built on the final slice's hand-off views. An abstract from
+# 5_cts.odb lets it start before the slice is routed, but its clock latency
+# and obstructions differ from the routed slice's.
+SLICE_ABSTRACT_SOURCE := 6_final.odb
+SLICE_VIEW_DIR := build/hz_slice/$(if $(filter 6_final.odb,$(SLICE_ABSTRACT_SOURCE)),final,abstract)
+SLICE_VIEWS  := $(addprefix $(SLICE_VIEW_DIR)/,hz_slice.lef hz_slice_ss.lib hz_slice_tt.lib hz_slice_ff.lib)
 
 checkpoint_synth     := 1_synth.v
 checkpoint_floorplan := 2_floorplan.odb
@@ -81,7 +85,7 @@ build/hz_slice/stamps/abstract: build/hz_slice/$(SLICE_ABSTRACT_SOURCE) flow/abs
 
 # The top reads the slice's views from its floorplan on. The floorplan and
 # the grid use the outline and pins alone, and placement times the paths.
-build/hz_top/stamps/floorplan build/hz_top/stamps/pdn: build/hz_slice/abstract/hz_slice.lef
+build/hz_top/stamps/floorplan build/hz_top/stamps/pdn: $(SLICE_VIEW_DIR)/hz_slice.lef
 build/hz_top/stamps/place: $(SLICE_VIEWS)
 
 FORCE:
@@ -113,11 +117,14 @@ build/%/4_place.odb: build/%/stamps/place
 	$(call openroad,$*,place,ss,4_place)
 
 # One corner a session, since a view written with several loaded gets the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. Views of the final slice are the hand-off
+# views of flow/final.mk.
+ifneq ($(SLICE_ABSTRACT_SOURCE),6_final.odb)
 $(SLICE_VIEWS) &: build/hz_slice/stamps/abstract
 	$(call openroad,hz_slice,abstract,ss,abstract_ss)
 	$(call openroad,hz_slice,abstract,tt,abstract_tt)
 	$(call openroad,hz_slice,abstract,ff,abstract_ff)
+endif
 
 # ----------------------------------------------------------------------------
 # Scan chains, clock tree and routing of the slice

@@ -28,7 +28,7 @@ GDS_ALLOW_EMPTY := fakeregfile_128x64
 
 gds_lefs_hz_slice  := $(GDS_LEFS)
 gds_cells_hz_slice := $(GDS_CELLS)
-gds_lefs_hz_top    := $(GDS_LEFS) build/hz_slice/abstract/hz_slice.lef
+gds_lefs_hz_top    := $(GDS_LEFS) $(SLICE_VIEW_DIR)/hz_slice.lef
 gds_cells_hz_top   := $(GDS_CELLS) build/hz_slice/6_final.gds
 
 .PHONY: slice-views slice-gds-faults

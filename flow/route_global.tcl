@@ -137,6 +137,73 @@ foreach name $unmoved {
 close $file
 
 # ----------------------------------------------------------------------------
+# Slice edges
+# ----------------------------------------------------------------------------
+# A top placed on the slice's early abstract keeps that master, whose
+# obstructions on M1 to M6 start 0.61 um above the final slice's. Each strip
+# that the slice's views obstruct beyond the master becomes a blockage over
+# every slice, so that no top wire runs over the final slice's lowest row.
+# A top built on the final views gets none.
+set slice_master [[ord::get_db] findMaster hz_slice]
+set strips     {}
+if {$slice_master ne "NULL"} {
+  set view_db    [odb::dbDatabase_create]
+  odb::read_lef $view_db $tech_lef
+  odb::read_lef $view_db $slice_views/hz_slice.lef
+  foreach box [[$view_db findMaster hz_slice] getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set counterpart 0
+    foreach master_box [$slice_master getObstructions] {
+      if {[[$master_box getTechLayer] getName] eq [$layer getName]
+          && [$master_box xMin] == [$box xMin] && [$master_box xMax] == [$box xMax]
+          && [$master_box yMax] == [$box yMax] && [$master_box yMin] >= [$box yMin]} {
+        set counterpart 1
+        if {[$master_box yMin] > [$box yMin]} {
+          lappend strips [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$master_box yMin]]
+        }
+        break
+      }
+    }
+    if {!$counterpart} {
+      error "The slice's views obstruct [$layer getName] at [$box xMin] [$box yMin] [$box xMax] [$box yMax] where the placed master has no such obstruction"
+    }
+  }
+  odb::dbDatabase_destroy $view_db
+}
+set blockages  0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} {
+    continue
+  }
+  set box    [$inst getBBox]
+  set width  [$slice_master getWidth]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    error "Slice [$inst getName] stands in orientation $orient, and only N and FN are mapped"
+  }
+  foreach strip $strips {
+    lassign $strip layer left bottom right top
+    if {$orient eq "MY"} {
+      lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+    }
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+      [expr {[$box xMin] + $left}] [expr {[$box yMin] + $bottom}] \
+      [expr {[$box xMin] + $right}] [expr {[$box yMin] + $top}]
+    incr blockages
+  }
+}
+set file [open $reports/route_slice_edges.txt w]
+puts $file "Strips that the slice's views obstruct beyond the placed master: [llength $strips]"
+foreach strip $strips {
+  puts $file [format "  %-4s %10d %10d %10d %10d" {*}$strip]
+}
+puts $file "Blockages over the slices: $blockages"
+close $file
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 # Signals stay on the level's own layers, M2 to M6 in the slice and M2 to
@@ -204,8 +271,11 @@ foreach region [$block getRegions] {
 
 # Each global_route call sets the congestion allowance anew, and the repair
 # reroutes its changed nets under the allowance of -start_incremental. The
-# top's allowed overflow otherwise stopped the hold repair (GRT-0232).
-global_route -start_incremental -allow_congestion
+# top's allowed overflow otherwise stopped the hold repair (GRT-0232). The
+# call also resets the congestion iterations to 50, which each of the
+# repair's reroutes then ran over the allowed overflow, about 10 s a round.
+# One iteration a reroute leaves the overflow to the final reroute below.
+global_route -start_incremental -allow_congestion -congestion_iterations 1
 
 # At the top, the long-wire buffers of repair_design stand over the slices,
 # where there are no rows, and the legalizing that it runs in incremental
@@ -216,17 +286,11 @@ if {$level ne "hz_top"} {
 }
 repair_timing -setup -setup_margin 25 -verbose
 
-# The top's first pass leaves hold to sign-off. On its global routes 4,565
-# endpoints at the register block's counters missed hold at FF by up to
-# 95 ps, since the counters' clock gates sit 165 um from their trunk buffer
-# across slice 0, and the repair took about 10 s a round with the allowed
-# overflow rerouted, against about 1,400 rounds needed.
-if {$level ne "hz_top"} {
-  repair_timing -hold -hold_margin 10 -verbose
-}
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement -max_displacement {120 120}
 file delete -force $reports/route_congestion_repair.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/route_congestion_repair.rpt
 set repair_overflow 0
 if {[file exists $reports/route_congestion_repair.rpt]} {
   set file [open $reports/route_congestion_repair.rpt]

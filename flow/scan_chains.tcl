@@ -259,6 +259,8 @@ proc driven_through_buffers {pin net} {
 # drive the second stage's data input, and moving the first of them had
 # fed the second stage from its own output. The swap therefore stops the
 # stage unless the first stage still drives the second one's data input.
+# Where the hop leaves for a slice, whose chains run on clk, a lockup latch
+# on the synchronizer's clock holds the bit for half a shift cycle.
 # Returns the number of swaps, each written to report_file.
 proc move_synchronizer_segment_ends {report_file} {
   set file  [open $report_file w]
@@ -280,14 +282,29 @@ proc move_synchronizer_segment_ends {report_file} {
     [$second findITerm SI] disconnect
     [$second findITerm SI] connect [[$first findITerm QN] getNet]
     $target disconnect
-    $target connect [[$second findITerm QN] getNet]
+    set latch_note ""
+    if {[$target getInst] ne "NULL" && [[[$target getInst] getMaster] isBlock]} {
+      set block  [ord::get_db_block]
+      set name   "scan_lockup_[string map {. _} [$second getName]]"
+      set latch  [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$::vt_tag] $name]
+      $latch setLocation {*}[$second getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect [[$second findITerm QN] getNet]
+      [$latch findITerm CLK] connect [[$second findITerm CLK] getNet]
+      set latch_net [odb::dbNet_create $block "${name}_out"]
+      [$latch findITerm Q] connect $latch_net
+      $target connect $latch_net
+      set latch_note ", lockup latch $name added"
+    } else {
+      $target connect [[$second findITerm QN] getNet]
+    }
     set buffers [expr {[remove_dangling_buffers $between] + [remove_dangling_buffers $hop_net]}]
 
     if {![driven_through_buffers [$second findITerm D] [[$first findITerm QN] getNet]]} {
       close $file
       error "Moving [$first getName] ahead of [$second getName] cut the synchronizer between them"
     }
-    puts $file "[$first getName] moved ahead of [$second getName], $buffers buffers removed"
+    puts $file "[$first getName] moved ahead of [$second getName], $buffers buffers removed$latch_note"
     incr swaps
   }
   puts $file "Swaps: $swaps"

@@ -38,9 +38,6 @@ set macro      fakeregfile_128x64
 set macro_lef  $platform/lef/$macro.lef
 set macro_lib  $lib_dir/$macro.lib
 
-# Hardened slice, as the top sees it
-set slice_views build/hz_slice/abstract
-
 set tie_high   [list TIEHIx1_ASAP7_75t_$vt_tag H]
 set tie_low    [list TIELOx1_ASAP7_75t_$vt_tag L]
 set buffer     BUFx2_ASAP7_75t_$vt_tag
@@ -58,6 +55,13 @@ set dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7* SDF* 
 # Yosys needs only the names above
 if {[info commands read_lef] eq ""} {
   return
+}
+
+# Hardened slice, as the top sees it. The hand-off views of the final
+# slice, unless the make run names an earlier abstract.
+set slice_views build/hz_slice/final
+if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne "6_final.odb"} {
+  set slice_views build/hz_slice/abstract
 }
 
 # ----------------------------------------------------------------------------
