@@ -137,73 +137,6 @@ foreach name $unmoved {
 close $file
 
 # ----------------------------------------------------------------------------
-# Slice edges
-# ----------------------------------------------------------------------------
-# A top placed on the slice's early abstract keeps that master, whose
-# obstructions on M1 to M6 start 0.61 um above the final slice's. Each strip
-# that the slice's views obstruct beyond the master becomes a blockage over
-# every slice, so that no top wire runs over the final slice's lowest row.
-# A top built on the final views gets none.
-set slice_master [[ord::get_db] findMaster hz_slice]
-set strips     {}
-if {$slice_master ne "NULL"} {
-  set view_db    [odb::dbDatabase_create]
-  odb::read_lef $view_db $tech_lef
-  odb::read_lef $view_db $slice_views/hz_slice.lef
-  foreach box [[$view_db findMaster hz_slice] getObstructions] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] ne "ROUTING"} {
-      continue
-    }
-    set counterpart 0
-    foreach master_box [$slice_master getObstructions] {
-      if {[[$master_box getTechLayer] getName] eq [$layer getName]
-          && [$master_box xMin] == [$box xMin] && [$master_box xMax] == [$box xMax]
-          && [$master_box yMax] == [$box yMax] && [$master_box yMin] >= [$box yMin]} {
-        set counterpart 1
-        if {[$master_box yMin] > [$box yMin]} {
-          lappend strips [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$master_box yMin]]
-        }
-        break
-      }
-    }
-    if {!$counterpart} {
-      error "The slice's views obstruct [$layer getName] at [$box xMin] [$box yMin] [$box xMax] [$box yMax] where the placed master has no such obstruction"
-    }
-  }
-  odb::dbDatabase_destroy $view_db
-}
-set blockages  0
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $slice_master} {
-    continue
-  }
-  set box    [$inst getBBox]
-  set width  [$slice_master getWidth]
-  set orient [$inst getOrient]
-  if {$orient ni {R0 MY}} {
-    error "Slice [$inst getName] stands in orientation $orient, and only N and FN are mapped"
-  }
-  foreach strip $strips {
-    lassign $strip layer left bottom right top
-    if {$orient eq "MY"} {
-      lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
-    }
-    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
-      [expr {[$box xMin] + $left}] [expr {[$box yMin] + $bottom}] \
-      [expr {[$box xMin] + $right}] [expr {[$box yMin] + $top}]
-    incr blockages
-  }
-}
-set file [open $reports/route_slice_edges.txt w]
-puts $file "Strips that the slice's views obstruct beyond the placed master: [llength $strips]"
-foreach strip $strips {
-  puts $file [format "  %-4s %10d %10d %10d %10d" {*}$strip]
-}
-puts $file "Blockages over the slices: $blockages"
-close $file
-
-# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 # Signals stay on the level's own layers, M2 to M6 in the slice and M2 to
@@ -286,7 +219,14 @@ if {$level ne "hz_top"} {
 }
 repair_timing -setup -setup_margin 25 -verbose
 
-repair_timing -hold -hold_margin 10 -verbose
+# The top leaves hold to the next pass. With the tree of the first pass,
+# 4,605 endpoints missed hold at FF on its global routes, by up to 166 ps.
+# Each hold buffer reroutes its nets in the router's maze stage over the
+# whole grid, about 4 s a buffer even with one congestion iteration, and
+# 40 rounds placed 138 buffers in 4 minutes.
+if {$level ne "hz_top"} {
+  repair_timing -hold -hold_margin 10 -verbose
+}
 detailed_placement -max_displacement {120 120}
 file delete -force $reports/route_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
