@@ -113,7 +113,8 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7, help="supply voltage of the limit, in volts")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="limit as a share of the supply")
     parser.add_argument("--scale", type=float, default=1.25, help="peak power over the workload's power")
-    parser.add_argument("--instances", nargs="+", default=["u_slice_*"], help="slice instances in the top")
+    # Tie cells that synthesis names after a slice, such as u_slice_0_20, must not match
+    parser.add_argument("--instances", nargs="+", default=["u_slice_[0-9]"], help="slice instances in the top")
     parser.add_argument("--slices", type=int, default=8, help="slice instances expected in the top")
     parser.add_argument("--output", help="summary file")
     options = parser.parse_args()
