@@ -312,6 +312,31 @@ measures them. Area is the standard cell area after that stage.
      - 13,342
      - not measured
 
+   * - Second pass, final slice views, global stage
+       (`Second routing pass of the top`_)
+     - hz_top
+     - c8037c6, tree of the first pass
+     - global route
+     - 0 (-324.9 before repair)
+     - 0
+     - -166.3 at FF
+     - 1
+     - not run
+     - not measured
+
+   * - Second pass, router stopped after four iterations
+       (`Second routing pass of the top`_)
+     - hz_top
+     - c8037c6
+     - route, extracted
+     - -60.1
+     - -595.7
+     - -158.1 at FF
+     - 1
+     - 14,173
+     - not measured
+
+.. _Second routing pass of the top: top_second_route.rst
 .. _Top global routing over the slices: top_global_route_layers.rst
 .. _First routing pass of the top: top_first_route.rst
 .. _Slice ECO on the routed database: slice_eco.rst
