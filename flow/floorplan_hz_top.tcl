@@ -270,6 +270,11 @@ set pin_grid   0.192
 set margin     0.54
 set halo       1.08
 set utilization 0.55
+
+# The north band is filled to 40% only. At 55% its rows along the die's edge
+# stood at 75 to 88% after the tree, and the router left 12,337 violations
+# where the crossbar's paths turn from the band into the spine.
+set band_utilization [dict create south $utilization north 0.40]
 set plain_pitch   [expr {ceil(($side + 10.0) / $pin_grid) * $pin_grid}]
 set control_pitch [expr {floor(($side + 12.0) / $pin_grid) * $pin_grid}]
 set channel    [expr {$plain_pitch - $side}]
@@ -283,7 +288,7 @@ set stack      [expr {2 * $plain_pitch + $control_pitch + $side}]
 # tracks in global routing by over 4,500 and spilled over the slices.
 set region_width [dict create south $width north [expr {min($width, $spine + 2 * 36.0)}]]
 foreach region {south north} {
-  set rows_height [expr {$area($region) / $utilization / [dict get $region_width $region]}]
+  set rows_height [expr {$area($region) / [dict get $band_utilization $region] / [dict get $region_width $region]}]
   set band($region) [expr {ceil(max(10.0, $margin + $rows_height + $halo) / $pin_grid) * $pin_grid}]
 }
 set height     [expr {$band(south) + $stack + $band(north)}]

@@ -219,12 +219,17 @@ if {$level ne "hz_top"} {
 }
 repair_timing -setup -setup_margin 25 -verbose
 
-# The top leaves hold to the next pass. With the tree of the first pass,
-# 4,605 endpoints missed hold at FF on its global routes, by up to 166 ps.
-# Each hold buffer reroutes its nets in the router's maze stage over the
-# whole grid, about 4 s a buffer even with one congestion iteration, and
-# 40 rounds placed 138 buffers in 4 minutes.
-if {$level ne "hz_top"} {
+# Each hold buffer at the top reroutes its nets in the router's maze stage
+# over the whole grid, about 4 s a buffer even with one congestion
+# iteration. The top's tree stage repairs hold on placement estimates, and
+# here the top takes at most 0.3% of its cells as hold buffers, about 200,
+# for what the global routes add. The repair stops with an error at that
+# limit, and what it placed by then stays.
+if {$level eq "hz_top"} {
+  if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 0.3 -verbose} message]} {
+    puts "Hold repair stopped: $message"
+  }
+} else {
   repair_timing -hold -hold_margin 10 -verbose
 }
 detailed_placement -max_displacement {120 120}

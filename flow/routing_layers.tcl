@@ -25,20 +25,57 @@ proc set_global_routing_layers {} {
   }
 }
 
-# A net with a global route above the signal layers stops the stage.
+# A net with a global route above the signal layers stops the stage. The
+# router gives a net whose pins share one routing cell a guide on the layer
+# above its pin as well, which put 16 raster input nets on M8 at the north
+# edge, where each port buffer stands at its M7 pin. Such a guide covers
+# every pin of its net and is removed, and the detailed router keeps to the
+# pin's own layer.
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
 proc check_guide_layers {} {
   set top_name  [lindex [split $::signal_layers -] 1]
   set top_level [[[ord::get_db_tech] findLayer $top_name] getRoutingLevel]
   set outside {}
+  set removed 0
   foreach net [[ord::get_db_block] getNets] {
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      if {[[$guide getLayer] getRoutingLevel] <= $top_level} {
+        continue
+      }
+      set box    [$guide getBox]
+      set local  1
+      foreach point [pin_points $net] {
+        lassign $point x y
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+          set local 0
+        }
+      }
+      if {$local} {
+        odb::dbGuide_destroy $guide
+        incr removed
+      } else {
         lappend outside [$net getName]
         break
       }
     }
   }
+  puts "Guides above $top_name removed from nets within one routing cell: $removed"
   if {[llength $outside]} {
+    write_db $::out_dir/6_global.failed.odb
     error "[llength $outside] nets have global routes above $top_name, among them [lrange $outside 0 4]"
   }
 }
