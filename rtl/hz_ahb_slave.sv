@@ -39,6 +39,11 @@ module hz_ahb_slave (
 
   localparam logic [2:0] SIZE_WORD = 3'b010;
 
+  // Synthesis keeps these codes. Recoded one-hot, the state bits took the
+  // names phase[1] to phase[4] with other meanings, and since a capture
+  // during reset leaves no fixed state after reset, the RTL equivalence
+  // check paired them by name with the RTL's bits.
+  (* fsm_encoding = "none" *)
   phase_t     phase;
   logic       capture;
   logic       size_word;
