@@ -336,6 +336,43 @@ measures them. Area is the standard cell area after that stage.
      - 14,173
      - not measured
 
+   * - Third pass, north band at 40%, tree on final views
+       (`Third routing pass of the top`_)
+     - hz_top
+     - 1c002d4
+     - clock tree
+     - -98.4 (scan_out[4] only)
+     - not kept
+     - not kept, 7,448 hold buffers
+     - not run
+     - not run
+     - not kept
+
+   * - Third pass, global stage with bounded hold repair
+       (`Third routing pass of the top`_)
+     - hz_top
+     - 1c002d4
+     - global route
+     - met after repair
+     - 0
+     - -78.7 at FF (-94.4 before repair)
+     - 0
+     - not run
+     - not kept
+
+   * - Third pass, route stage lost in iteration 1
+       (`Third routing pass of the top`_)
+     - hz_top
+     - 1c002d4
+     - route, iteration 0
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 41,524 at iteration 0
+     - not kept
+
+.. _Third routing pass of the top: top_third_route.rst
 .. _Second routing pass of the top: top_second_route.rst
 .. _Top global routing over the slices: top_global_route_layers.rst
 .. _First routing pass of the top: top_first_route.rst
