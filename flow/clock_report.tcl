@@ -118,3 +118,62 @@ proc report_clocks {file_name corners} {
   puts [read [open $file_name]]
   return $worst
 }
+
+# Nets of the clock tree below a clock port, through buffers, inverters and
+# clock gates
+proc clock_nets {port} {
+  set block [ord::get_db_block]
+  set nets   [list [[$block findBTerm $port] getNet]]
+  set found  {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [info exists seen($net)]} {
+      continue
+    }
+    set seen($net) 1
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock nets that load registers or clock gates and whose cells stand in
+# more than one area, each with its areas. Nets that feed a slice's clock
+# pin are left out, since those pins are fed from the clock port by design.
+proc clock_nets_across_areas {ports} {
+  set spanning {}
+  foreach port $ports {
+    foreach net [clock_nets $port] {
+      set areas  {}
+      set sinks  0
+      set slice  0
+      foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          set slice 1
+          continue
+        }
+        if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+          incr sinks
+        }
+        lappend areas [instance_area $inst]
+      }
+      set areas  [lsort -unique $areas]
+      if {$sinks && !$slice && [llength $areas] > 1} {
+        lappend spanning [list [$net getName] $areas]
+      }
+    }
+  }
+  return $spanning
+}

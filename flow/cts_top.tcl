@@ -34,6 +34,78 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Region branches
+# ----------------------------------------------------------------------------
+# Left to itself, the builder put branch buffers in the channels between
+# slices, and the global router took their nets round the slices through
+# the spine. A repair buffer in the west channel clocked a south band
+# register over 362 um of guides with 593 ps of slew. Each clock's sinks are
+# therefore split by area, the three fenced regions and the open space north
+# and south of the control channel, and each area gets a branch buffer
+# before the tree, so that the builder makes one subtree below each branch.
+set clocks     {clk hclk}
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_tag]
+set branch_lines {}
+
+foreach clock $clocks {
+  set root_net [[$block findBTerm $clock] getNet]
+  set area_sinks [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      dict lappend area_sinks [instance_area [$iterm getInst]] $iterm
+    }
+  }
+
+  # The centroid of the control region's cross or of the open space can
+  # fall over a slice or inside another region, so each branch stands at
+  # the sink nearest its sinks' centroid.
+  dict for {area sinks} $area_sinks {
+    set x_sum  0.0
+    set y_sum  0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set x_sum  [expr {$x_sum + $x}]
+      set y_sum  [expr {$y_sum + $y}]
+    }
+    set centre_x [expr {$x_sum / [llength $sinks]}]
+    set centre_y [expr {$y_sum / [llength $sinks]}]
+    set nearest  {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+    set location [list [expr {[lindex $nearest 1] / double($dbu)}] [expr {[lindex $nearest 2] / double($dbu)}]]
+
+    set pins   {}
+    foreach iterm $sinks {
+      lappend pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+    set name   clock_branch_${clock}_$area
+    insert_buffer -buffer_cell [$branch_master getName] -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name
+
+    # The buffer and its net get a number appended to their names.
+    set branch_net [[lindex $sinks 0] getNet]
+    $branch_net setSigType CLOCK
+    set branch [[$branch_net getFirstOutput] getInst]
+    set region [$block findRegion $area]
+    if {$region ne "NULL"} {
+      [$region getGroups] addInst $branch
+    }
+    lappend branch_lines [format "%-32s %-6s %-12s %8d %10.2f %10.2f" [$branch getName] $clock $area [llength $sinks] {*}$location]
+  }
+}
+
+set file [open $reports/cts_region_branches.txt w]
+puts $file [format "%-32s %-6s %-12s %8s %10s %10s" Branch Clock Area Sinks "X (um)" "Y (um)"]
+puts $file [join $branch_lines "\n"]
+close $file
+puts [read [open $reports/cts_region_branches.txt]]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # Clock wires are estimated on M5, as in the slice.
@@ -267,12 +339,22 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  if {[string match clkbuf* [$inst getName]]} {
+  if {[regexp {^(clkbuf|clock_branch)} [$inst getName]]} {
     incr clock_buffers
   } elseif {[string match hold* [$inst getName]]} {
     incr hold_buffers
   }
 }
+
+# Fabric clock spread
+lassign [::clock_arrival::measure hclk] name fabric_pins
+set fabric_times {}
+dict for {pin corner_times} $fabric_pins {
+  lappend fabric_times [expr {[dict get $corner_times ss] * 1e12}]
+}
+set fabric_spread [expr {[tcl::mathfunc::max {*}$fabric_times] - [tcl::mathfunc::min {*}$fabric_times]}]
+
+set spanning   [clock_nets_across_areas $clocks]
 
 set file [open $reports/cts_summary.txt w]
 puts $file [format "%-32s %10d" "Standard cells" $cells]
@@ -282,11 +364,25 @@ foreach corner $corners {
   puts $file [format "%-32s %10.1f ps" "Mean insertion delay, [string toupper $corner]" [mean_clock_arrival clk $corner]]
 }
 puts $file [format "%-32s %10.1f ps" "Port registers from the mean" $port_skew]
+puts $file [format "%-32s %10.1f ps" "hclk register spread, SS" $fabric_spread]
+puts $file [format "%-32s %10d" "Clock nets across areas" [llength $spanning]]
 puts $file [format "%-32s %10.1f ps" "Setup WNS, SS" [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene ss] max] * 1e12)}]]
 puts $file [format "%-32s %10.1f ps" "Setup TNS, SS" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene ss] max] * 1e12}]]
 puts $file [format "%-32s %10.1f ps" "Hold WNS, FF" [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene ff] min] * 1e12)}]]
 puts $file [format "%-32s %10.1f ps" "Hold TNS, FF" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene ff] min] * 1e12}]]
 close $file
 puts [read [open $reports/cts_summary.txt]]
+
+# A clock net whose cells stand in two areas is routed round the slices,
+# which the branches are there to prevent, so it stops the stage.
+if {[llength $spanning]} {
+  set file [open $reports/cts_clock_nets_across_areas.txt w]
+  foreach entry $spanning {
+    puts $file [format "%-48s %s" {*}$entry]
+  }
+  close $file
+  write_db $out_dir/5_cts.failed.odb
+  error "[llength $spanning] clock nets reach more than one area, see $reports/cts_clock_nets_across_areas.txt"
+}
 
 write_db $out_dir/5_cts.odb
