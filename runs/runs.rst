@@ -372,6 +372,31 @@ measures them. Area is the standard cell area after that stage.
      - 41,524 at iteration 0
      - not kept
 
+   * - Unchanged tree stage on the placement of 0e47454
+       (`Region branches in the top's clock trees`_)
+     - hz_top
+     - 0e47454
+     - global route, stopped on overflow
+     - -403.3 after the tree
+     - -134,402 after the tree
+     - -219.6 at FF, 12,783 hold buffers
+     - 151
+     - not run
+     - 11,008
+
+   * - Region branches in the tree, global stage
+       (`Region branches in the top's clock trees`_)
+     - hz_top
+     - 48cc666
+     - global route
+     - met after repair (-70.4 before)
+     - 0
+     - met at FF (-1.2 before repair), 5,293 hold buffers in the tree
+     - 0
+     - not run
+     - 10,467
+
+.. _Region branches in the top's clock trees: top_region_branches.rst
 .. _Third routing pass of the top: top_third_route.rst
 .. _Second routing pass of the top: top_second_route.rst
 .. _Top global routing over the slices: top_global_route_layers.rst
