@@ -36,6 +36,7 @@ build/%/stamps/route: build/%/6_global.odb flow/route.tcl flow/route_timing.tcl 
 	$(hash)
 
 build/hz_top/stamps/scan build/hz_top/stamps/cts build/hz_top/stamps/global build/hz_top/stamps/route: $(SLICE_VIEWS)
+build/hz_top/stamps/cts: flow/clock_areas.tcl
 
 # ----------------------------------------------------------------------------
 # Stages

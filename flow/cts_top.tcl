@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/clock_report.tcl
 source flow/regions.tcl
+source flow/clock_areas.tcl
 
 read_design $out_dir/4_scan.odb
 

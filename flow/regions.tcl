@@ -1,6 +1,6 @@
 # ============================================================================
 # regions.tcl
-# Fenced region membership and areas of cells
+# Fenced region membership of added cells
 # ============================================================================
 
 # A cell that a stage adds belongs to no group. One that stands in a fenced
@@ -23,30 +23,4 @@ proc join_regions {} {
       }
     }
   }
-}
-
-# The area that a location lies in, for the top's clock branches: a fenced
-# region by name, or the open space north or south of the control channel
-proc region_area {x y} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return [$region getName]
-      }
-    }
-  }
-  set low    {}
-  set high   {}
-  foreach box [[$block findRegion control] getBoundaries] {
-    lappend low  [$box yMin]
-    lappend high [$box yMax]
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2}]
-  return [expr {$y < $middle ? "open_south" : "open_north"}]
-}
-
-proc instance_area {inst} {
-  set box    [$inst getBBox]
-  return [region_area [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
