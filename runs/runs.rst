@@ -396,6 +396,19 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - 10,467
 
+   * - Slice rebuilt by make from empty, sign-off
+       (`Slice rebuilt by make from empty`_)
+     - hz_slice
+     - 0e47454
+     - ECO, GDS, signoff run
+     - +12.1 (extracted)
+     - 0
+     - +9.2 at FF
+     - 0
+     - 0
+     - 3,564
+
+.. _Slice rebuilt by make from empty: slice_rebuild.rst
 .. _Region branches in the top's clock trees: top_region_branches.rst
 .. _Third routing pass of the top: top_third_route.rst
 .. _Second routing pass of the top: top_second_route.rst
