@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run record: slice rebuilt by make from empty
-===========================================
+============================================
 
 .. sectnum::
 
