@@ -408,6 +408,31 @@ measures them. Area is the standard cell area after that stage.
      - 0
      - 3,564
 
+   * - Fourth pass, branched tree on final views, global stage
+       (`Fourth routing pass of the top`_)
+     - hz_top
+     - 6ee0505
+     - global route
+     - met after repair (-100.3 before)
+     - 0
+     - met at FF (-4.4 before repair)
+     - 0
+     - not run
+     - not measured
+
+   * - Fourth pass, router stopped after four iterations, sign-off
+       (`Fourth routing pass of the top`_)
+     - hz_top
+     - 6ee0505
+     - route, extracted, signoff run
+     - -55.3
+     - -148.8
+     - -13.7 at FF
+     - 0
+     - 7,731
+     - 10,230
+
+.. _Fourth routing pass of the top: top_fourth_route.rst
 .. _Slice rebuilt by make from empty: slice_rebuild.rst
 .. _Region branches in the top's clock trees: top_region_branches.rst
 .. _Third routing pass of the top: top_third_route.rst
