@@ -85,10 +85,10 @@ proc copy_through {reason} {
   exit
 }
 
-# The top's first pass goes to sign-off as routed. Rerouting the nets of
-# its router violations would be another routing run of several hours.
+# The top goes to sign-off as routed. Rerouting the nets of its router
+# violations after four router iterations left more violations, not fewer.
 if {$level eq "hz_top"} {
-  copy_through "The top's first pass takes 6_route.odb through unchanged, with [llength $drc_nets] nets of router violations and [llength $slow_gates] slow clock gates."
+  copy_through "The top takes 6_route.odb through unchanged, with [llength $drc_nets] nets of router violations and [llength $slow_gates] slow clock gates."
 }
 
 if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && ![llength $drc_nets] && ![llength $slow_gates]} {
@@ -254,10 +254,18 @@ puts "Temporary obstruction strips: [llength $strips]"
 # The detailed router takes its layers from the routing layer settings,
 # which the top's global routing had widened to M8.
 set_routing_layers -signal $signal_layers
+# The error that the router raises carries only its message number, so
+# the pin's name is read from the router's output.
 set start      [clock seconds]
 set attempts   1
-while {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
-  if {![regexp {DRT-1231\]? Pin (\S+) does not have} $message -> pin_name] || $attempts >= 5} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]
+  set route_output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have} $route_output -> pin_name] || $attempts >= 5} {
     write_db $out_dir/6_eco.failed.odb
     error "ECO detailed routing failed: $message"
   }

@@ -178,3 +178,52 @@ slots, by up to 13.7 ps. The worst IR drop lies at the north junction,
 19.6 mV on VDD at ``g_raster[3].u_raster_port.write_slot_reg`` (97.8,
 506.8) um and 25.3 mV on VSS at (130.0, 485.5) um, where the router's
 violations are densest.
+
+ECO trial on the routed top
+===========================
+
+The ECO stage was then run on this pass's routed database with the top
+let through its repair, by its make recipe at 8 threads while the
+sign-off run read the final files. The trial's script differed from
+``flow/eco.tcl`` of commit 9d22014 in four ways. The top took hold
+buffers up to 0.3% of its cells with a 5 ps margin, its incremental
+global routing allowed overflow with one congestion iteration as in the
+global stage, its router stopped after iteration 5, and the router's
+output was read for the pin of a ``DRT-1231`` error.
+
+The first run stopped in the router's iteration 0 on ``DRT-1231`` at
+``u_reg_block.counter[706]_reg/SE``. The stage's retry never matched
+that error, since the message that the router returns to the script is
+``DRT-1231`` alone, and the pin's name stands only in its output. The
+stage now reads that output, and the second run rerouted the pin's net
+``scan_enable_2_21443`` and went on. The repair inserted 2 buffers and
+28 hold buffers and resized 18 cells, and the router took up 2,680
+nets, 2,596 of them for their router violations.
+
+::
+
+   After ECO, extracted                       WNS           TNS   Worst slack
+   Setup, SS                               0.0 ps        0.0 ps        3.8 ps
+   Hold, FF                              -41.5 ps      -68.4 ps      -41.5 ps
+   Router violations                     12315
+   Detailed routing time                  87.5 min
+
+Setup was met, but the router's six iterations (31,791, 17,177, 15,474,
+13,572, 12,858 and 12,315 violations) left far more violations than the
+route stage's 7,731. Destroying the wires of 2,596 nets in the
+congested junction put the router back where its own first iterations
+had started. The top therefore still goes through the ECO stage
+unchanged, and only the ``DRT-1231`` fix is kept. The remaining hold
+misses of the trial lie on the scan input buffers' nets, which its
+extraction names with escaped brackets and does not annotate. An ECO
+that keeps the routed wires of the violating nets and reroutes only the
+repaired nets has not been tried. No final database or sign-off run was
+made from the trial.
+
+Not checked
+===========
+
+No DRC marker picture was drawn for this pass. The marker counts by
+place come from the route stage's report. The top's stages were not
+run again at another thread count, and the routing time's drop from the
+second pass is not traced beyond the same finding as the slice's.
