@@ -432,6 +432,20 @@ measures them. Area is the standard cell area after that stage.
      - 7,731
      - 10,230
 
+   * - Density cap at the north junction, scripts edited by hand,
+       global stage on a stopped tree
+       (`Density cap at the top's north junction`_)
+     - hz_top
+     - 1c358db
+     - global route
+     - met after repair (-89.3 before)
+     - 0
+     - -3.2 at FF after repair
+     - 0
+     - not run
+     - not measured
+
+.. _Density cap at the top's north junction: top_north_density.rst
 .. _Fourth routing pass of the top: top_fourth_route.rst
 .. _Slice rebuilt by make from empty: slice_rebuild.rst
 .. _Region branches in the top's clock trees: top_region_branches.rst
