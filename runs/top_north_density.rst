@@ -114,9 +114,19 @@ Setup WNS, SS                      -56.7 ps             -112.1 ps
 
 The setup miss at both is one scan output port (``scan_out[5]`` and
 ``scan_out[4]``), which repair on the global routes mends. The port
-registers' latest arrival is 587.4 ps against a mean of 548.9 ps at SS.
-Which register that is, and why the hclk registers spread further with
-the north band's cells moved, was not traced.
+registers outside the window are not in the north band. A timing
+session on the probe's tree checkpoint (SS, placement parasitics) lists
+three in the control channel, against a mean of 548.9 ps.
+
+::
+
+   mbist_done_reg/CLK                        578.4 ps   at x 55.0, y 263.0 um
+   mbist_fail_reg/CLK                        577.1 ps   at x 64.2, y 262.2 um
+   u_reset_sync_clk.u_sync.first_reg/CLK     587.4 ps   at x 121.3, y 272.7 um
+
+The join moves the control channel's leaf buffers too, and the tree's
+port balance does not see the new delays. Why the hclk registers spread
+further was not traced.
 
 Open
 ====
