@@ -124,9 +124,9 @@ three in the control channel, against a mean of 548.9 ps.
    mbist_fail_reg/CLK                        577.1 ps   at x 64.2, y 262.2 um
    u_reset_sync_clk.u_sync.first_reg/CLK     587.4 ps   at x 121.3, y 272.7 um
 
-The join moves the control channel's leaf buffers too, and the tree's
-port balance does not see the new delays. Why the hclk registers spread
-further was not traced.
+The port balance of the tree stage adjusts only the gated raster and
+depth port registers, and these three hang on the free tree. Why they
+and the hclk registers arrive later with the join was not traced.
 
 Open
 ====
