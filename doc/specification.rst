@@ -952,7 +952,8 @@ Run                       Content
 ``test=retire_errors``    retires of free, stale and foreign entries
 ``test=registers``        every register, unmapped addresses and sizes, ERROR
                           responses
-``test=mbist``            memory BIST in ``mbist`` mode
+``test=mbist``            memory BIST in ``mbist`` mode, and a run stopped by a
+                          ``clk`` reset halfway and run again after it
 ``test=order``            fragments with common pixels on different raster ports
 ========================  ==========================================================
 

@@ -2010,8 +2010,46 @@ module hz_tb;
   // ==========================================================================
   // Test: mbist
   // ==========================================================================
+  task automatic wait_mbist_done(output int waited);
+    waited = 0;
+    while (!mbist_done) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000) begin
+        fail("mbist_done did not rise");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Reset of clk with mbist_mode held at 1
+  task automatic mbist_reset(string when);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(20);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      fail($sformatf("mbist_done %b mbist_fail %b in a reset %s", mbist_done, mbist_fail, when));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic expect_mbist_pass(string when);
+    logic [31:0] status;
+    if (mbist_fail !== 1'b0) begin
+      fail($sformatf("mbist_fail set on fault-free macros %s", when));
+    end
+    expect_read(12'h00C, 32'h0, $sformatf("MBIST_MAP %s", when));
+    read_status(status);
+    if (status[3:2] != 2'b01) begin
+      fail($sformatf("STATUS %08h %s, expected MBIST_DONE and no MBIST_FAIL", status, when));
+    end
+  endtask
+
   task automatic test_mbist();
     int          waited;
+    int          restarted;
     longint      accepts_before;
     logic [31:0] status;
     fragment_t   after [$];
@@ -2036,15 +2074,7 @@ module hz_tb;
     wait_cycles(12);
     @(negedge clk);
     rst_n = 1'b1;
-    waited = 0;
-    while (!mbist_done) begin
-      @(posedge clk);
-      waited++;
-      if (waited > 40000) begin
-        fail("mbist_done did not rise");
-        finish_run();
-      end
-    end
+    wait_mbist_done(waited);
     $display("mbist: done %0d cycles after reset", waited);
     if (mbist_fail !== 1'b0) begin
       fail("mbist_fail set on fault-free macros");
@@ -2066,6 +2096,22 @@ module hz_tb;
     if (!mbist_done || mbist_fail) begin
       fail("mbist_done or mbist_fail changed before reset");
     end
+
+    // A reset halfway through a run stops it, and the next run starts from
+    // the first element after the clear, so it takes as long as the first.
+    mbist_reset("after a finished run");
+    wait_cycles(waited / 2);
+    if (mbist_done) begin
+      fail("mbist_done high halfway through a run");
+    end
+    mbist_reset("halfway through a run");
+    wait_mbist_done(restarted);
+    $display("mbist: done %0d cycles after a reset in mid-run", restarted);
+    if (restarted != waited) begin
+      fail($sformatf("memory BIST took %0d cycles after a reset in mid-run, %0d after the first reset",
+                     restarted, waited));
+    end
+    expect_mbist_pass("after a reset in mid-run");
 
     // Back to functional mode through a reset; the table is cleared again.
     @(posedge clk);
