@@ -444,7 +444,19 @@ measures them. Area is the standard cell area after that stage.
      - 0
      - not run
      - not measured
+   * - Slice mutant survivors against the bench
+       (`Slice mutant survivors and the bench`_)
+     - hz_slice bench
+     - 51feaba
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
+.. _Slice mutant survivors and the bench: bench_slice_survivors.rst
 .. _Density cap at the top's north junction: top_north_density.rst
 .. _Fourth routing pass of the top: top_fourth_route.rst
 .. _Slice rebuilt by make from empty: slice_rebuild.rst
