@@ -86,6 +86,25 @@ Mutants caught, control           19 of 20             19 of 20
 ``test=mbist`` wall time          0.14 s               0.25 s
 ================================  ===================  ===================
 
+Bad inputs
+==========
+
+The new check was run on two changed copies of the memory BIST
+controller, with ``signoff run signoff/hz_top.toml --only bench`` in a
+scratch tree. With the sequencer's state left out of the reset, the
+run after the first reset never finishes, and the bench fails.
+
+::
+
+   FAIL  bench        15 of 16 items passed, 39 s
+           fail run/test=mbist: BENCH FAIL 1 errors, after: ERROR 40141.640 ns cycle 44160: mbist_done did not rise
+
+With only the March element counter left out of the reset, the bench
+passes, which is a weakness of the check. The finished run leaves the
+counter at 6, the interrupted run wraps it through 7 back to 0 before
+the halfway reset, and the last run therefore starts from the first
+element by chance and takes 1,704 cycles again.
+
 Open
 ====
 
@@ -94,4 +113,6 @@ only effect is extra reads of a macro or extra loads behind a gate once
 its proof finishes, which it did not do within its time on this design.
 A bench of the slice alone could give the one-cycle reset that shows
 survivor 1, but no block of the unit drives the slice that way. The
-top's own survivors 4, 23, 96 and 109 were not examined here.
+top's own survivors 4, 23, 96 and 109 were not examined here. The
+mid-run reset misses a controller that keeps its element counter
+through reset (section Bad inputs).
