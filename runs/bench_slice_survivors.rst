@@ -100,10 +100,12 @@ run after the first reset never finishes, and the bench fails.
            fail run/test=mbist: BENCH FAIL 1 errors, after: ERROR 40141.640 ns cycle 44160: mbist_done did not rise
 
 With only the March element counter left out of the reset, the bench
-passes, which is a weakness of the check. The finished run leaves the
-counter at 6, the interrupted run wraps it through 7 back to 0 before
-the halfway reset, and the last run therefore starts from the first
-element by chance and takes 1,704 cycles again.
+passes, which is a weakness of the check. The last run took 1,704
+cycles again. The likely cause, worked out from the element sequence
+and not traced in a waveform, is that the finished run leaves the
+counter at 6 and the interrupted run wraps it through 7 back to 0
+before the halfway reset, so that the last run starts from the first
+element by chance.
 
 Open
 ====
