@@ -1900,6 +1900,39 @@ module hz_tb;
   // ==========================================================================
   // Test: registers
   // ==========================================================================
+  localparam int CARRY_PASSES = 130;
+
+  // Every pass puts one full fragment on each tile of slice 3, one depth
+  // step nearer than the last, so each is trivially accepted on a far
+  // table and none waits on an owned pixel.
+  task automatic carry_count();
+    logic [31:0] expected;
+    logic [31:0] value;
+    table_clear(1'b1);
+    expect_write_ok(counter_address(REGISTER_ACCEPTED, 3), 32'h0, "ACCEPTED_3");
+    model.clear_counter(REGISTER_ACCEPTED, 3);
+
+    for (int pass = 0; pass < CARRY_PASSES; pass++) begin
+      for (int index = 0; index < TILES_PER_SLICE; index++) begin
+        send(index % RASTER_PORTS,
+             tile_fragment(3, index, 1, 1, 0, 4'hF, 1, flat((16'hFFFE - pass) * 256)));
+      end
+    end
+    while (!queues_empty()) begin
+      @(posedge clk);
+    end
+    wait_idle();
+
+    expected = 32'(CARRY_PASSES * TILES_PER_SLICE);
+    read_counter(REGISTER_ACCEPTED, 3, value);
+    $display("registers: ACCEPTED_3 %08h after %0d trivially accepted fragments", value, expected);
+    if (value !== expected) begin
+      fail($sformatf("ACCEPTED_3 gave %08h after %0d accepted fragments, expected %08h", value, expected, expected));
+    end
+    check_counters();
+    expect_write_ok(12'h004, 32'h0, "CTRL");
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic        error;
@@ -1944,6 +1977,7 @@ module hz_tb;
     traffic_region(2, 3);
     wait_idle();
     check_counters();
+    carry_count();
 
     // Unmapped addresses and sizes other than a word
     foreach (unmapped[i]) begin
@@ -2209,6 +2243,7 @@ module hz_tb;
       "sustained":     deadline_ns = 25000.0;
       "random":        deadline_ns = 20000.0;
       "mbist":         deadline_ns = 60000.0;
+      "registers":     deadline_ns = 150000.0;
       default:         deadline_ns = 30000.0;
     endcase
     $display("hz_tb: test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
