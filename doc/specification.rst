@@ -951,7 +951,8 @@ Run                       Content
                           throughput
 ``test=retire_errors``    retires of free, stale and foreign entries
 ``test=registers``        every register, unmapped addresses and sizes, ERROR
-                          responses
+                          responses, and ``ACCEPTED_3`` counted past bit 15 by
+                          66,560 trivially accepted fragments
 ``test=mbist``            memory BIST in ``mbist`` mode, and a run stopped by a
                           ``clk`` reset halfway and run again after it
 ``test=order``            fragments with common pixels on different raster ports

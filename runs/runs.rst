@@ -455,7 +455,19 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
      - n/a
+   * - Top mutant survivors against the bench
+       (`Top mutant survivors and the bench`_)
+     - hz_top bench
+     - f0cdc7f
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
+.. _Top mutant survivors and the bench: bench_top_survivors.rst
 .. _Slice mutant survivors and the bench: bench_slice_survivors.rst
 .. _Density cap at the top's north junction: top_north_density.rst
 .. _Fourth routing pass of the top: top_fourth_route.rst
