@@ -444,6 +444,7 @@ measures them. Area is the standard cell area after that stage.
      - 0
      - not run
      - not measured
+
    * - Slice mutant survivors against the bench
        (`Slice mutant survivors and the bench`_)
      - hz_slice bench
@@ -455,6 +456,7 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
      - n/a
+
    * - Top mutant survivors against the bench
        (`Top mutant survivors and the bench`_)
      - hz_top bench
@@ -467,8 +469,33 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
 
+   * - ``make signoff`` from a clean checkout, slice
+       (`Make sign-off from a clean checkout`_)
+     - hz_slice
+     - 1c358db
+     - ECO, GDS, signoff run
+     - +12.1 (extracted)
+     - 0
+     - +9.2 at FF
+     - 0
+     - 0
+     - 3,564
+
+   * - ``make signoff`` from a clean checkout, top
+       (`Make sign-off from a clean checkout`_)
+     - hz_top
+     - 1c358db
+     - route, GDS, signoff run
+     - -55.3
+     - -148.8
+     - -13.7 at FF
+     - 0
+     - 7,731
+     - 10,230
+
 .. _Top mutant survivors and the bench: bench_top_survivors.rst
 .. _Slice mutant survivors and the bench: bench_slice_survivors.rst
+.. _Make sign-off from a clean checkout: make_signoff_clean.rst
 .. _Density cap at the top's north junction: top_north_density.rst
 .. _Fourth routing pass of the top: top_fourth_route.rst
 .. _Slice rebuilt by make from empty: slice_rebuild.rst
