@@ -493,6 +493,20 @@ measures them. Area is the standard cell area after that stage.
      - 7,731
      - 10,230
 
+   * - Top ECO with the routed wires kept, stage edited by hand,
+       stopped in detailed routing
+       (`Top ECO with the routed wires kept`_)
+     - hz_top
+     - 17bbd09
+     - ECO, stopped
+     - +5.4 on global routes (-51.9 before)
+     - 0
+     - met on global routes with 203 buffers
+     - allowed
+     - 47,163 running total
+     - not measured
+
+.. _Top ECO with the routed wires kept: top_eco_kept_wires.rst
 .. _Top mutant survivors and the bench: bench_top_survivors.rst
 .. _Slice mutant survivors and the bench: bench_slice_survivors.rst
 .. _Make sign-off from a clean checkout: make_signoff_clean.rst
