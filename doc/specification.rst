@@ -48,7 +48,12 @@ Signal layers                              M1 to M6 in the slice, M1 to M7 in th
 Plain channels between slices              at most 12 um
 Static IR drop                             under 3% per rail at 1.25 times peak power
 SRAM power for the grid                    3 mW per macro
+Slice outline at RTL freeze                at most 10,400 um², bounding box 101.52 x 101.52 um
+Top outline at RTL freeze                  at most 128,000 um², outline 233.28 x 523.34 um
 =========================================  =============================================
+
+The two outlines are derived in the floorplan section on outlines at RTL
+freeze.
 
 Operation
 ---------
@@ -698,6 +703,22 @@ The top is about 250 x 480 um, which is two slices of 106 um, the spine
 and the edge margins across, and four slices, three channels and the
 north and south port rows down. This is a plan estimate that follows
 the slice outline.
+
+Outlines at RTL freeze
+----------------------
+
+The slice's synthesized netlist at RTL freeze holds 2,958.9 um² of
+standard cells beside the four macros of 1,123.6 um². At 54% utilization the L takes 7,560
+um², three quarters of a square of 100.40 um. On the row grid, with the
+core margin, the bounding box is 101.52 x 101.52 um, or 10,306 um², and
+the outline goal of the slice is 10,400 um².
+
+The top is two slice columns and the 30.24 um spine across, 233.28 um.
+Down, it is the south band of 48.00 um, four slice rows with two plain
+channels and the control channel, and the north band of 37.25 um, which
+gives 523.34 um and 122,085 um². The outline goal of the top is 128,000
+um², about 5% above that. It leaves room to make the north band up to
+25.4 um taller, where the raster crossbar turns into the spine.
 
 Sizes and margins
 =================
