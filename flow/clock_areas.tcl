@@ -87,3 +87,36 @@ proc clock_nets_across_areas {ports} {
   }
   return $spanning
 }
+
+# A leaf buffer or inverter that the tree builder puts just outside a fence
+# belongs to no group, and legalization keeps it outside, so that its net
+# crosses the fence's edge. Before each legalization, a clock buffer or
+# inverter outside every fence whose loads all stand in one fenced region
+# joins that region.
+proc join_load_regions {} {
+  set block  [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net    [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set group [[$iterm getInst] getGroup]
+      lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "none"} {
+      [$block findGroup $groups] addInst $inst
+      incr joined
+    }
+  }
+  return $joined
+}

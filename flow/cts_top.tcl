@@ -25,6 +25,7 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # and put the top's registers 1.87 ns behind the clock port. The slices'
 # pins are taken off the net here and fed from the root after the tree, so
 # that each slice's own tree ends near the top's registers.
+set joined_cells 0
 set slice_terms {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "hz_slice"} {
@@ -213,17 +214,22 @@ close $file
 estimate_parasitics -placement
 puts [read [open $reports/cts_slice_clock.txt]]
 
+incr joined_cells [join_load_regions]
 join_regions
+pad_north_region
 detailed_placement -max_displacement {120 120}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Port registers behind clock gates
+# Port register balance
 # ----------------------------------------------------------------------------
 # The builder balances each gated branch only coarsely. The port registers
 # behind one depth port's or raster slot's clock gate came out together, up
 # to 44 ps before or 42 ps after the mean arrival at SS, with 30 ps allowed.
-# Each such gate's clock input therefore moves one tree level up while its
+# Port registers on the free tree moved as far once the leaf buffers joined
+# their loads' fences, 38.5 ps late for the BIST result and reset
+# registers in the control channel. Each gate's clock input, or each free
+# leaf net's port registers, therefore moves one tree level up while its
 # port registers are late, and gets a buffer while they are early.
 proc clock_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -234,15 +240,27 @@ proc clock_driver {iterm} {
   return NULL
 }
 
-set gate_ports [dict create]
+# Port registers of the main clock by the clock pin that is moved: the
+# gate's for gated registers, their own for those on a free leaf net
+set clock_pins_of [dict create]
+set pins_of    [dict create]
 foreach pin [port_registers] {
+  if {![llength [arrivals [list $pin] ss]]} {
+    continue
+  }
   set iterm  [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
   set driver [clock_driver $iterm]
   while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set driver [clock_driver [[$driver getInst] findITerm A]]
   }
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    dict lappend gate_ports [[$driver getInst] getName] $pin
+    set gate [$driver getInst]
+    dict set clock_pins_of [$gate getName] [list [$gate findITerm CLK]]
+    dict lappend pins_of [$gate getName] $pin
+  } else {
+    set leaf [[$iterm getNet] getName]
+    dict lappend clock_pins_of $leaf $iterm
+    dict lappend pins_of $leaf $pin
   }
 }
 
@@ -256,45 +274,51 @@ proc port_offset {pins} {
 set skew_window 12.0
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
 set skew_lines {}
-dict for {gate pins} $gate_ports {
-  set inst   [$block findInst $gate]
+dict for {name pins} $pins_of {
+  set clock_pins [dict get $clock_pins_of $name]
   set before [port_offset $pins]
   set offset $before
   set moves  {}
   for {set step 0} {$step < 4 && abs($offset) > $skew_window} {incr step} {
-    set clock_pin [$inst findITerm CLK]
-    set driver [clock_driver $clock_pin]
+    set driver [clock_driver [lindex $clock_pins 0]]
     if {$offset > 0} {
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set parent [[[$driver getInst] findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $parent
+      foreach clock_pin $clock_pins {
+        $clock_pin disconnect
+        $clock_pin connect $parent
+      }
       lappend moves up
     } else {
-      set sta_pin [get_pins "[string map {\\ {}} $gate]/CLK"]
-      lassign [$clock_pin getAvgXY] found x y
-      set name   gate_delay_${step}_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $gate] _]
-      insert_buffer -buffer_cell [$delay_buffer getName] -load_pins $sta_pin \
+      set load_pins {}
+      foreach clock_pin $clock_pins {
+        lappend load_pins [get_pins "[string map {\\ {}} [[$clock_pin getInst] getName]]/[[$clock_pin getMTerm] getName]"]
+      }
+      lassign [[lindex $clock_pins 0] getAvgXY] found x y
+      set buffer_name gate_delay_${step}_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $name] _]
+      insert_buffer -buffer_cell [$delay_buffer getName] -load_pins $load_pins \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $name -net_name $name
-      [[$inst findITerm CLK] getNet] setSigType CLOCK
+        -buffer_name $buffer_name -net_name $buffer_name
+      [[lindex $clock_pins 0] getNet] setSigType CLOCK
       lappend moves buffer
     }
     estimate_parasitics -placement
     set offset [port_offset $pins]
   }
-  lappend skew_lines [format "%-64s %8.1f ps %8.1f ps  %s" [string map {\\ {}} $gate] $before $offset \
+  lappend skew_lines [format "%-64s %8.1f ps %8.1f ps  %s" [string map {\\ {}} $name] $before $offset \
     [expr {[llength $moves] ? [join $moves ,] : "unchanged"}]]
 }
 
+incr joined_cells [join_load_regions]
 join_regions
+pad_north_region
 detailed_placement -max_displacement {120 120}
 estimate_parasitics -placement
 
 set file [open $reports/cts_gate_skew.txt w]
-puts $file [format "%-64s %11s %11s  %s" "Clock gate of port registers" "Before" "After" "Changes"]
+puts $file [format "%-64s %11s %11s  %s" "Clock gate or leaf net of port registers" "Before" "After" "Changes"]
 puts $file [join $skew_lines "\n"]
 close $file
 puts [read [open $reports/cts_gate_skew.txt]]
@@ -316,7 +340,9 @@ repair_timing -setup -verbose
 # the cells, since every raster, depth and slice path starts at the mean.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 
+incr joined_cells [join_load_regions]
 join_regions
+pad_north_region
 detailed_placement -max_displacement {120 120}
 check_placement -verbose
 global_connect
@@ -366,6 +392,7 @@ foreach corner $corners {
 }
 puts $file [format "%-32s %10.1f ps" "Port registers from the mean" $port_skew]
 puts $file [format "%-32s %10.1f ps" "hclk register spread, SS" $fabric_spread]
+puts $file [format "%-32s %10d" "Clock cells joined to a fence" $joined_cells]
 puts $file [format "%-32s %10d" "Clock nets across areas" [llength $spanning]]
 puts $file [format "%-32s %10.1f ps" "Setup WNS, SS" [expr {min(0.0, [sta::worst_slack_scene [sta::find_scene ss] max] * 1e12)}]]
 puts $file [format "%-32s %10.1f ps" "Setup TNS, SS" [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene ss] max] * 1e12}]]

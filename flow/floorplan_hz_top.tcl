@@ -57,14 +57,18 @@ set west       [concat [port_names ahb_*] [port_names {hclk hresetn clk rst_n}] 
 # multiplexer stood in the channel at first, and global routing overflowed
 # there by over 17,000 units where the spine crosses it. The request
 # registers follow the block, since their decode reaches its counters
-# within one cycle. Registers join by name. Synthesis names the output
+# within one cycle. The block's drained flag is the exception. It is the
+# AND of the raster readys, the skid buffers and the input credits, all in
+# the north band, and from the south band its path missed setup by 55 ps
+# over the spine's length, so it stands in the north band and only its
+# output crosses. Registers join by name. Synthesis names the output
 # registers of a module after the top's wires, so those are listed as well,
 # and the last spine stage before each landing buffer after the buffer's
 # inputs, so that stage is left to the stage rule below.
 set region_registers {
   south   {g_spine*.u_landing_buffer.* u_merge_xbar.* g_depth*.u_depth_port.* depth*_reg u_reg_block.*
            request*_reg response*_reg acknowledge_reg}
-  north   {g_raster*.u_raster_port.* u_input_xbar.* rast*_ready_reg}
+  north   {g_raster*.u_raster_port.* u_input_xbar.* rast*_ready_reg u_reg_block.drained_reg}
   control {u_ahb_slave.* u_mbist_ctrl.* ahb_*_reg main_reset_reg table_ready_reg slice_clear*_reg mbist_*_reg
            bist_address*_reg bist_enable_reg bist_pattern_reg bist_read_reg bist_write_reg}
 }
@@ -271,10 +275,12 @@ set margin     0.54
 set halo       1.08
 set utilization 0.55
 
-# The north band is filled to 40% only. At 55% its rows along the die's edge
+# The north band is filled to 32% only. At 55% its rows along the die's edge
 # stood at 75 to 88% after the tree, and the router left 12,337 violations
-# where the crossbar's paths turn from the band into the spine.
-set band_utilization [dict create south $utilization north 0.40]
+# where the crossbar's paths turn from the band into the spine. At 40% it
+# still left 5,211 there, so the band grows by 9 um toward the outline
+# goal, and the rows over the spine's mouth take the crossbar's turn.
+set band_utilization [dict create south $utilization north 0.32]
 set plain_pitch   [expr {ceil(($side + 10.0) / $pin_grid) * $pin_grid}]
 set control_pitch [expr {floor(($side + 12.0) / $pin_grid) * $pin_grid}]
 set channel    [expr {$plain_pitch - $side}]

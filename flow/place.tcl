@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/regions.tcl
 
 read_design $out_dir/3_pdn.odb
 
@@ -86,6 +87,36 @@ foreach name [array names region_area] {
 }
 set density    [expr {min(0.90, $share + 0.15)}]
 
+# The one target density follows the fullest region, the south band, and
+# packed the north region's cells around the spine's north end, 55.5% of
+# the area there with 5 um bins at 93%, where the router then left most of
+# its violations. A partial blockage over the spine's mouth, half a spine
+# to either side, caps the density there in global placement. The
+# detailed placer would take it for a hard blockage, so it goes before
+# legalization, and the padding keeps the spread in later stages.
+set mouth_blockage NULL
+set north      [$block findRegion north]
+if {$north ne "NULL"} {
+  set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set spine_west [[$block getDieArea] xMin]
+  set spine_east [[$block getDieArea] xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMax] <= $die_centre} {
+        set spine_west [expr {max($spine_west, [$box xMax])}]
+      } elseif {[$box xMin] >= $die_centre} {
+        set spine_east [expr {min($spine_east, [$box xMin])}]
+      }
+    }
+  }
+  set reach      [expr {($spine_east - $spine_west) / 2}]
+  set box        [lindex [$north getBoundaries] 0]
+  set mouth_blockage [odb::dbBlockage_create $block [expr {$spine_west - $reach}] [$box yMin] \
+    [expr {$spine_east + $reach}] [$box yMax]]
+  $mouth_blockage setMaxDensity 75
+}
+
 # At the top, the routability estimate counts the tiles over the slices,
 # where only M7 is open to it. It read 1.4 to 1.5 wherever the cells stood,
 # inflated nothing, and left the router's state behind, which slowed the
@@ -96,6 +127,9 @@ if {[llength [$block getRegions]]} {
   global_placement -density $density
 } else {
   global_placement -timing_driven -routability_driven -density $density
+}
+if {$mouth_blockage ne "NULL"} {
+  odb::dbBlockage_destroy $mouth_blockage
 }
 estimate_parasitics -placement
 
@@ -158,6 +192,7 @@ foreach inst [$block getInsts] {
 # Repair puts repeaters on the straight line between pins, and some stand
 # over a slice, where no row is. Those beside a fence must go round it to
 # the spine, up to 100 um away.
+pad_north_region
 detailed_placement -max_displacement {120 120}
 optimize_mirroring
 

@@ -24,3 +24,19 @@ proc join_regions {} {
     }
   }
 }
+
+# The north region's cells keep one site free on either side in every
+# legalization, for pin access where the raster crossbar turns into the
+# spine. The padding lives in the detailed placer, not in the database, so
+# each stage sets it again before it legalizes. The placer's Tcl command
+# looks every cell up by name, so the cells are passed to it directly.
+proc pad_north_region {} {
+  set block  [ord::get_db_block]
+  set region [$block findRegion north]
+  if {$region eq "NULL"} {
+    return
+  }
+  foreach inst [[$region getGroups] getInsts] {
+    dpl::set_padding_inst $inst 1 1
+  }
+}

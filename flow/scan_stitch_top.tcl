@@ -298,6 +298,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 join_regions
+pad_north_region
 detailed_placement -max_displacement {120 120}
 check_placement -verbose
 global_connect
