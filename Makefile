@@ -77,7 +77,7 @@ build/%/stamps/floorplan: build/%/1_synth.v flow/floorplan_%.tcl flow/scan.tcl f
 build/%/stamps/pdn: build/%/2_floorplan.odb flow/pdn_%.tcl flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
 
-build/%/stamps/place: build/%/3_pdn.odb flow/place.tcl flow/layout_image.py flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
+build/%/stamps/place: build/%/3_pdn.odb flow/place.tcl flow/regions.tcl flow/layout_image.py flow/setup.tcl $(SDC_DIR)/%.flow.sdc FORCE
 	$(hash)
 
 build/hz_slice/stamps/abstract: build/hz_slice/$(SLICE_ABSTRACT_SOURCE) flow/abstract.tcl flow/setup.tcl $(SDC_DIR)/hz_slice.flow.sdc FORCE

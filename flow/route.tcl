@@ -96,16 +96,8 @@ close $file
 # top's global routing widened to M8.
 set_routing_layers -signal $signal_layers
 
-# The top's first pass stops the router after its iteration 3, which is
-# its fourth, since the count starts at 0. In a probe of the top at 12
-# threads the four took 27 to 49 minutes each and left 13,351 of 46,856
-# violations. Sign-off's routing check reports what is left.
-set router_options {}
-if {$level eq "hz_top"} {
-  set router_options {-droute_end_iter 3}
-}
 set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$router_options
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 
 set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]

@@ -126,6 +126,7 @@ foreach net [$block getNets] {
   }
 }
 join_regions
+pad_north_region
 detailed_placement
 check_placement -verbose
 set file [open $reports/route_notch_moves.txt w]
@@ -177,6 +178,46 @@ if {$overflow < 0 || $overflow > $overflow_limit} {
 check_guide_layers
 
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance on global routes
+# ----------------------------------------------------------------------------
+# At the top the global routes of the spine's data paths run longer than the
+# placement's estimate, and 357 pins exceeded the slew limit on them. In the
+# incremental session below, repair_design's buffers over the slices, where
+# there are no rows, stopped its legalization (DPL-0036). At the top the
+# repair therefore runs here, on the routes of a complete global routing,
+# and its buffers go to the rows of the spine and channels within 120 um
+# before the top is routed again. A second round takes the nets that the
+# new routes lengthen.
+proc electrical_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  return [regexp -all {VIOLATED} [utl::teeStringEnd]]
+}
+
+set electrical_lines [list [format "%-32s %10d" "Slew and cap pins, global routes" [electrical_violations]]]
+if {$level eq "hz_top"} {
+  for {set round 1} {$round <= 2} {incr round} {
+    repair_design
+    join_regions
+    pad_north_region
+    detailed_placement -max_displacement {120 120}
+    utl::teeStringBegin
+    global_route -congestion_iterations 30 -allow_congestion
+    set overflow [overflow_of [utl::teeStringEnd]]
+    if {$overflow < 0 || $overflow > $overflow_limit} {
+      write_db $out_dir/6_global.failed.odb
+      error "Global routing after repair_design left an overflow of $overflow"
+    }
+    estimate_parasitics -global_routing
+    lappend electrical_lines [format "%-32s %10d" "After repair_design, round $round" [electrical_violations]]
+  }
+}
+set file [open $reports/route_global_electrical.txt w]
+puts $file [join $electrical_lines "\n"]
+close $file
+
 set timing_lines [list \
   [format "%-32s %13s %13s" "After global routing" WNS TNS] \
   [slack_line "Setup, SS" ss max] \
@@ -210,10 +251,7 @@ foreach region [$block getRegions] {
 # One iteration a reroute leaves the overflow to the final reroute below.
 global_route -start_incremental -allow_congestion -congestion_iterations 1
 
-# At the top, the long-wire buffers of repair_design stand over the slices,
-# where there are no rows, and the legalizing that it runs in incremental
-# routing stopped the stage on ten of them (DPL-0036). The top's slew and
-# wire length stay as the tree stage repaired them.
+# The top's repair_design ran before this session.
 if {$level ne "hz_top"} {
   repair_design
 }
