@@ -244,6 +244,7 @@ proc clock_driver {iterm} {
 # gate's for gated registers, their own for those on a free leaf net
 set clock_pins_of [dict create]
 set pins_of    [dict create]
+mean_clock_arrival clk ss
 foreach pin [port_registers] {
   if {![llength [arrivals [list $pin] ss]]} {
     continue
@@ -336,6 +337,12 @@ report_clocks $reports/cts_clock_before_repair.txt $corners
 set hold_margin 10
 
 repair_timing -setup -verbose
+
+# The port budgets count from the register that stood nearest the mean
+# when they were read. They are read again, so that hold repair sizes the
+# port paths against the tree as it now stands.
+read_sdc $::env(SDC)
+
 # Hold repair at the top may add more buffers than the default fifth of
 # the cells, since every raster, depth and slice path starts at the mean.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
@@ -347,6 +354,8 @@ detailed_placement -max_displacement {120 120}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+read_sdc $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Reports

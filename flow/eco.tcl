@@ -85,12 +85,6 @@ proc copy_through {reason} {
   exit
 }
 
-# The top goes to sign-off as routed. Rerouting the nets of its router
-# violations after four router iterations left more violations, not fewer.
-if {$level eq "hz_top"} {
-  copy_through "The top takes 6_route.odb through unchanged, with [llength $drc_nets] nets of router violations and [llength $slow_gates] slow clock gates."
-}
-
 if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && ![llength $drc_nets] && ![llength $slow_gates]} {
   copy_through "No setup violation at SS, no hold violation at FF, no router violation and no slow clock gate, so 6_route.odb is copied through unchanged."
 }
@@ -138,7 +132,18 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# Each hold buffer at the top reroutes its nets in the router's maze stage
+# over the whole grid, so the top takes at most 1% of its cells as hold
+# buffers. At 0.3% the repair stopped at its limit with 190 placed. The
+# repair stops with an error at the limit, and what it placed by then stays.
+if {$level eq "hz_top"} {
+  if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
+    puts "Hold repair stopped: $message"
+  }
+} else {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
 
 # New and resized cells are legalized, and every other cell is locked in
 # place meanwhile.

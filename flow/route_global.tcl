@@ -204,7 +204,7 @@ if {$level eq "hz_top"} {
     pad_north_region
     detailed_placement -max_displacement {120 120}
     utl::teeStringBegin
-    global_route -congestion_iterations 30 -allow_congestion
+    global_route -congestion_iterations 30 -allow_congestion -verbose
     set overflow [overflow_of [utl::teeStringEnd]]
     if {$overflow < 0 || $overflow > $overflow_limit} {
       write_db $out_dir/6_global.failed.odb
