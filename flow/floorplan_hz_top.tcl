@@ -275,12 +275,13 @@ set margin     0.54
 set halo       1.08
 set utilization 0.55
 
-# The north band is filled to 32% only. At 55% its rows along the die's edge
+# The north band is filled to 31% only. At 55% its rows along the die's edge
 # stood at 75 to 88% after the tree, and the router left 12,337 violations
 # where the crossbar's paths turn from the band into the spine. At 40% it
-# still left 5,211 there, so the band grows by 9 um toward the outline
-# goal, and the rows over the spine's mouth take the crossbar's turn.
-set band_utilization [dict create south $utilization north 0.32]
+# still left 5,211 there, so the band grows by 10 um toward the outline
+# goal. That also puts the die's north edge past the VDD bump row at
+# 525 um, which the north band would otherwise lack.
+set band_utilization [dict create south $utilization north 0.31]
 set plain_pitch   [expr {ceil(($side + 10.0) / $pin_grid) * $pin_grid}]
 set control_pitch [expr {floor(($side + 12.0) / $pin_grid) * $pin_grid}]
 set channel    [expr {$plain_pitch - $side}]
