@@ -173,7 +173,11 @@ if {[llength $insertion] != 2} {
   error "$slice_views/hz_slice_ss.lib gives [llength $insertion] clock tree paths, expected min and max"
 }
 set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
-set slice_lead 10.0
+
+# The slices' registers aim at the mean itself. Aimed 10 ps before it, the
+# paths from the slices' outputs into the spine took 479 to 876 hold
+# buffers, against 16 to 18 on the paths into the slices.
+set slice_lead 0.0
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_tag]
 
 proc slice_pin_arrival {iterm} {
@@ -240,10 +244,30 @@ proc clock_driver {iterm} {
   return NULL
 }
 
+# Registers whose data comes from an input port, through buffers and
+# inverters only
+proc from_input_port {inst} {
+  set net    [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [clock_driver [lindex [$net getITerms] 0]]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net    [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Port registers of the main clock by the clock pin that is moved: the
 # gate's for gated registers, their own for those on a free leaf net
 set clock_pins_of [dict create]
 set pins_of    [dict create]
+set input_group [dict create]
 mean_clock_arrival clk ss
 foreach pin [port_registers] {
   if {![llength [arrivals [list $pin] ss]]} {
@@ -256,13 +280,14 @@ foreach pin [port_registers] {
   }
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     set gate [$driver getInst]
-    dict set clock_pins_of [$gate getName] [list [$gate findITerm CLK]]
-    dict lappend pins_of [$gate getName] $pin
+    set name [$gate getName]
+    dict set clock_pins_of $name [list [$gate findITerm CLK]]
   } else {
-    set leaf [[$iterm getNet] getName]
-    dict lappend clock_pins_of $leaf $iterm
-    dict lappend pins_of $leaf $pin
+    set name [[$iterm getNet] getName]
+    dict lappend clock_pins_of $name $iterm
   }
+  dict lappend pins_of $name $pin
+  dict set input_group $name [from_input_port [$iterm getInst]]
 }
 
 # The mean comes first, since it brings the arrivals up to date.
@@ -272,17 +297,23 @@ proc port_offset {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
 }
 
-set skew_window 12.0
+# Input port registers aim 12 ps before the mean. With a minimum input
+# delay of zero at the mean, their short paths from the pins needed two to
+# four hold buffers a bit, over 3,000 in all, and an input keeps over
+# 400 ps of setup slack. Output port registers aim at the mean.
+set input_target -12.0
+set skew_window 8.0
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
 set skew_lines {}
 dict for {name pins} $pins_of {
   set clock_pins [dict get $clock_pins_of $name]
+  set target [expr {[dict get $input_group $name] ? $input_target : 0.0}]
   set before [port_offset $pins]
   set offset $before
   set moves  {}
-  for {set step 0} {$step < 4 && abs($offset) > $skew_window} {incr step} {
+  for {set step 0} {$step < 4 && abs($offset - $target) > $skew_window} {incr step} {
     set driver [clock_driver [lindex $clock_pins 0]]
-    if {$offset > 0} {
+    if {$offset > $target} {
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
