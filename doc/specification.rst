@@ -879,17 +879,19 @@ and 0.129 mW of leakage. The next table derives its power at 1.1 GHz.
        over its four macros, so each macro clock pulses 0.125 times per
        cycle. 2 pins x 0.125 x 2 edges x 1.345 pJ x 1.1 GHz = 0.74 mW,
        plus 0.13 mW leakage, 0.87 mW
+   * - Sustained run, Liberty figure
+     - 0.617 to 0.636 mW, 0.617 mW for ``g_table[0]``
    * - Addition to reach 3 mW
-     - ``power.macro_mw`` = 3 - 0.87 = 2.13 mW
+     - ``power.macro_mw`` = 3 - 0.617 = 2.383 mW
 
 Free-running clocks would put about 100 mW more than the requirements'
 3 mW per macro into the IR check (design review, finding R6), which is
-why each macro clock is gated by its enable. The pin energy adds at
-most about 0.3 mW to the Liberty figure, depending on how often the
-common write data toggles, so with 2.13 mW every macro counts at least
-3 mW. The figures are plan estimates. Once the sustained run has given
-its power, ``power.macro_mw`` is set to 3 mW less the smallest
-per-macro figure of that run.
+why each macro clock is gated by its enable. The plan's estimate of
+0.87 mW gave an addition of 2.13 mW. The slice's sign-off run of the
+sustained workload (run record Make signoff from a clean checkout) gave
+each macro 0.617 to 0.636 mW of its own, with the macro clocks gated,
+so ``power.macro_mw`` is 3 mW less the smallest of them, and every
+macro counts at least 3 mW.
 
 IR-drop budget
 --------------

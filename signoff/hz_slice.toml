@@ -84,10 +84,10 @@ reason = "tile_x[1:0] and tile_y[0] only steer the fragment to its slice in the 
 # Power
 # ----------------------------------------------------------------------------
 # The table macro's Liberty charges about 0.87 mW in the sustained run, and
-# macro_mw adds the rest of the 3 mW per macro, as the specification derives
-# it. The figure is a plan estimate until the sustained run gives its own.
+# macro_mw adds the rest of the 3 mW per macro to the smallest macro figure
+# of the sustained run, as the specification derives it.
 [power]
 workload = "test=sustained"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
-macro_mw = { fakeregfile_128x64 = 2.13 }
+macro_mw = { fakeregfile_128x64 = 2.383 }
