@@ -891,8 +891,8 @@ common write data toggles, so with 2.13 mW every macro counts at least
 its power, ``power.macro_mw`` is set to 3 mW less the smallest
 per-macro figure of that run.
 
-IR-drop budget
---------------
+Power grid and IR drop
+----------------------
 
 The requirement of 3% at 1.25 times peak power is 3 / 1.25 = 2.4% at the
 sustained run's own power, which is the power that the IR check uses.
@@ -900,18 +900,398 @@ The drops inside the slice and from the bumps to the slice pins add, so
 the 2.4% is split between the levels as in the next table, at the
 typical supply of 0.7 V.
 
-===================================  ==========  ==========
-Level                                Share       At 0.7 V
-===================================  ==========  ==========
-Slice, from its M6 pins to cells     0.6%        4.2 mV
-Top, from the bumps to slice pins    1.8%        12.6 mV
-Total                                2.4%        16.8 mV
-===================================  ==========  ==========
+===================================  ==========  ==========  ==============
+Level                                Share       At 0.7 V    At 1.25 times
+===================================  ==========  ==========  ==============
+Slice, from its M6 pins to cells     0.6%        4.2 mV      0.75%
+Top, from the bumps to slice pins    1.8%        12.6 mV     2.25%
+Total                                2.4%        16.8 mV     3.0%
+===================================  ==========  ==========  ==============
 
-The slice grid has M1 and M2 rails and M5 and M6 straps, with its power
-pins on M6. The top has M7 straps over the slices and the spine, and an
-M8 and M9 mesh fed from a bump array of 50 um pitch for each rail. The
-32 macros count 96 mW of the total.
+Load
+~~~~
+
+Both grids are sized for the power of the sustained run at the typical
+corner, as the sign-off runs measured it on the routed levels, listed in
+the next table. The figures are those of ``make signoff`` in a clean
+checkout of commit 1c358db, the same as those of the separate runs of
+commits 0e47454 (slice) and 6ee0505 (top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Power
+     - Current per rail at 0.7 V
+   * - Slice
+     - 17.6 mW
+     - 25.2 mA
+   * - Slice, four table macros
+     - 11.0 mW
+     - 15.7 mA, 3.9 mA a macro
+   * - Slice, standard cells
+     - 6.6 mW
+     - 9.4 mA, 1.50 uA/um² over the 6,281 um² of rows
+   * - Top, eight slices included
+     - 177.6 mW
+     - 253.8 mA, 5.1 mA for each of the 50 bumps of a rail
+   * - Top, own cells
+     - 36.8 mW
+     - 52.5 mA
+   * - Top, north band
+     - 9.7 mW
+     - 13.9 mA, 3.8 uA/um² over the north region of 3,643 um²
+
+Each slice averages 2.44 uA/um² over its bounding box. The run counts
+each macro at its Liberty power (0.62 to 0.64 mW) plus ``power.macro_mw``
+of 2.13 mW, which is 2.75 to 2.77 mW and not the 3 mW per macro of the
+requirements, since ``power.macro_mw`` has not yet been reset from the
+sustained run as the section on macro power states. At 3 mW a macro the
+slice would draw 18.6 mW and the top 185.4 mW. Every static drop scales
+with the currents that cause it, so the drops below would rise by at
+most 5.5% in the slice and 4.4% at the top.
+
+The resistances are the kit's figures that sign-off's IR check uses. The
+sheet resistance is 1.268 ohm/sq on M1, 0.832 on M2, 0.487 on M4, 0.463
+on M5, 0.380 on M6 and 0.401 on M7 to M9. A cut has 17.2 ohm on V1 to
+V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, and 6.3 ohm on V8.
+
+Slice grid
+~~~~~~~~~~
+
+``flow/pdn_hz_slice.tcl`` builds the slice grid as the next table gives,
+with positions in um from the slice's lower left corner as drawn. Each
+rail's M6 straps are the slice's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Layer
+     - Width
+     - Pitch per rail
+     - Placement
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on the row edges, one a row edge, ``VDD`` and ``VSS`` in
+       turn
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - vertical, ``VSS`` at x = 1.620 + 2.16 k and ``VDD`` 0.072 um east
+       of it at x = 1.812 + 2.16 k, 46 each. The 23 of each rail over
+       the spine arm run the full height. The 23 in the lower arm stop
+       at the notch, ``VDD`` at y = 50.51 and ``VSS`` at y = 50.24.
+   * - M6
+     - 0.288 um
+     - 4.32 um
+     - horizontal, ``VSS`` at y = 1.620 + 4.32 k and ``VDD`` 0.096 um
+       north of it at y = 2.004 + 4.32 k, 23 each. The 12 of each rail
+       in the lower arm run the full width and the 11 above it span the
+       spine arm from x = 50.78.
+   * - M4
+     - 0.096 um
+     - 0.768 um
+     - the table macro's own rails, 45 a rail across each macro
+
+The via stacks are listed in the next table. V1 stitches the M1 and M2
+rails along their length, and each other stack stands at every crossing
+of two layers of one rail.
+
+===================  ==========================  ============
+Stack                Cuts                        Resistance
+===================  ==========================  ============
+M1 to M2             one every 36 nm             negligible
+M2 to M5             3 on V2, 2 on V3, 2 on V4   20.2 ohm
+M4 to M5, macros     2 on V4                     5.9 ohm
+M5 to M6             2 of 24 x 288 nm on V5      5.9 ohm
+===================  ==========================  ============
+
+The sizes follow from the slice's current, as the next table derives
+for ``VDD`` at the average density. A rail or strap fed at both ends
+every L um and loaded evenly with i per um drops i r L² / 8 at its
+middle, where r is its resistance per um. Each M5 strap over a macro
+takes a quarter of the macro's current, and each macro is crossed by
+four M5 straps of each rail (three ``VSS`` straps over macro 3) and
+seven M6 straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Step
+     - Current
+     - Resistance
+     - Drop
+   * - Cell rail between M5 straps, 2.16 um
+     - 0.81 uA/um
+     - 27.9 ohm/um
+     - 0.01 mV
+   * - M2 to M5 stack
+     - 1.75 uA
+     - 20.2 ohm
+     - 0.04 mV
+   * - M5 between M6 straps, 4.32 um
+     - 3.24 uA/um
+     - 3.86 ohm/um
+     - 0.03 mV
+   * - M5 to M6 stack
+     - 14 uA
+     - 5.9 ohm
+     - 0.08 mV
+   * - Macro rail to M5, 180 crossings a macro
+     - 22 uA
+     - 5.9 ohm
+     - 0.13 mV
+   * - M5 over a macro between M6 straps
+     - 29 uA/um
+     - 3.86 ohm/um
+     - 0.26 mV
+   * - M5 to M6 stack over a macro
+     - 127 uA
+     - 5.9 ohm
+     - 0.75 mV
+
+The cells need 0.16 mV at the average density, which leaves room for
+clock buffers and dense logic at several times that density. The
+macros need 1.14 mV, most of it in the M5 to M6 cuts over them, so the
+M5 pitch of 2.16 um and the M6 pitch of 4.32 um are set by the macros
+and keep them within about a quarter of the 4.2 mV share.
+
+Top grid
+~~~~~~~~
+
+``flow/pdn_hz_top.tcl`` builds the top grid as the next table gives,
+with positions in um from the top's lower left corner. The top has
+rows, and so M1 and M2 rails, only in the north and south bands, the
+spine and the channels. Each rail's M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Layer
+     - Width
+     - Pitch per rail
+     - Placement
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on the row edges of the bands and channels
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical, ``VSS`` at x = 2.16 + 10.8 k (22) and ``VDD`` at
+       x = 7.56 + 10.8 k (21). The straps cross the slices and join
+       their M6 pins, and stop at the notches' M7 obstructions.
+   * - M8
+     - 1.6 um
+     - 25 um
+     - horizontal, ``VSS`` at y = 5.54 + 25 k and ``VDD`` at
+       y = 18.04 + 25 k, 21 each, across the notches too
+   * - M9
+     - 1.6 um
+     - 25 um
+     - vertical, ``VSS`` at x = 5.0 + 25 k (10) and ``VDD`` at
+       x = 17.5 + 25 k (9), across the notches too
+   * - Bumps
+     - 16 um
+     - 50 um
+     - ``VDD`` on every other ``VDD`` M9 strap, x = 17.5 to 217.5 and
+       y = 25 to 475, 50 bumps. ``VSS`` likewise at x = 5.0 to 205.0
+       and y = 50 to 500, 50 bumps, 25 um north of the ``VDD`` array.
+
+Sign-off feeds each bump at four points 4 um apart along its M9 strap,
+as ``flow/pdn_hz_top.tcl`` writes them to
+``build/hz_top/reports/power_sources.toml`` for the ``[power]`` table of
+``signoff/hz_top.toml``. The via stacks are listed in the next table,
+with the number of crossings of each rail in the make signoff run's
+final DEF.
+
+=======================  ===========================  ==========  =================
+Stack                    Cuts                         Resistance  Crossings
+=======================  ===========================  ==========  =================
+M1 to M2                 one every 36 nm              negligible  along the rails
+M2 to M7                 15 on V2, 10 on V3, 9 on     17.0 ohm    6,483 ``VDD``,
+                         V4, 1 on V5, 8 on V6                     5,936 ``VSS``
+Slice M6 to M7           3 x 7 on V6                  0.39 ohm    152 to 175 a
+                                                                  slice
+M7 to M8                 21 x 7 on V7                 0.056 ohm   369 ``VDD``,
+                                                                  382 ``VSS``
+M8 to M9                 14 x 14 on V8, 0.114 um      0.032 ohm   189 ``VDD``,
+                         apart                                    210 ``VSS``
+=======================  ===========================  ==========  =================
+
+The M8 to M9 cuts are spread to 0.114 um, since the default array
+breaks the cut spacing of the kit's rules on V8, and the slice's M6 to
+M7 cuts to 0.08 um for the same reason on V6. The single V5 cut of the
+M2 to M7 stack is 11.8 ohm of its 17.0 ohm.
+
+The sizes follow from the top's current, as the next table derives for
+``VDD`` at the average density of each part. The M9 estimate takes a
+bumped strap alone, loaded by the 50 um column that it feeds between
+two bumps. The M8 straps spread that load over the straps without
+bumps but do not shorten the path to a bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Step
+     - Current
+     - Resistance
+     - Drop
+   * - M9 between bumps, 50 um
+     - 101.5 uA/um
+     - 0.251 ohm/um
+     - 7.95 mV
+   * - M8 to M7 stack over a slice
+     - 0.66 mA
+     - 0.056 ohm
+     - 0.04 mV
+   * - M7 over a slice between M8 straps, 25 um
+     - 26.4 uA/um
+     - 0.737 ohm/um
+     - 1.52 mV
+   * - M7 to slice M6 stack
+     - 144 to 166 uA
+     - 0.39 ohm
+     - 0.07 mV
+   * - M7 in the north band between M8 straps
+     - 41.1 uA/um
+     - 0.737 ohm/um
+     - 2.37 mV
+   * - Cell rail in the north band between M7 straps, 10.8 um
+     - 2.05 uA/um
+     - 27.9 ohm/um
+     - 0.84 mV
+   * - M2 to M7 stack in the north band
+     - 22 uA
+     - 17.0 ohm
+     - 0.38 mV
+
+The slice pins need about 9.6 mV of the 12.6 mV share, 8 mV of it in
+the mesh. The mesh straps are 1.6 um wide, close to the 2.0 um that the
+kit allows on M8 and M9, so the mesh can only gain by more straps per
+rail or a bump on every strap. The north band needs about 3.6 mV more
+than the mesh, and it stands 11 to 48 um north of the last ``VDD`` bump
+row at y = 475 um, so its current also runs up the ends of the M9
+straps from one side. The estimate thus leaves the top with little
+margin at the slices and none at the north band.
+
+Results
+~~~~~~~
+
+The next table gives the worst static drop per rail. Each level's own
+sign-off run (``signoff run``, check ``ir``) gives its worst cell at the
+workload's power. The top's run sees each slice as one node that draws
+the slice's own power, and the drop at the worst of the eight nodes is
+the top's part of the flat figure. The flat figure (``make ir-summary``,
+``flow/ir_summary.py``) adds the slice's worst cell to it and judges the
+sum at 1.25 times the workload's power against 3% of 0.7 V, 21.0 mV.
+The top's own cells are fed by the top's grid alone, so their drop in
+the top's run is already their flat drop. Every figure comes from
+``make signoff`` in a clean checkout of commit 1c358db (run record Make
+signoff from a clean checkout). The same figures came from the slice's
+run of commit 0e47454 and the top's run and ``make ir-summary`` of
+commit 6ee0505.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 17 10 17 10 12
+
+   * - Figure
+     - Rail
+     - At the workload's power
+     - Share
+     - At 1.25 times
+     - Limit
+     - Result
+   * - Slice, worst cell, slice sign-off run
+     - VDD
+     - 1.66 mV, 0.24%
+     - 0.6%
+     - 2.07 mV, 0.30%
+     - 0.75%
+     - pass
+   * - Slice, worst cell, slice sign-off run
+     - VSS
+     - 3.64 mV, 0.52%
+     - 0.6%
+     - 4.55 mV, 0.65%
+     - 0.75%
+     - pass
+   * - Top, worst own cell, top sign-off run
+     - VDD
+     - 19.64 mV, 2.81%
+     - 1.8%
+     - 24.55 mV, 3.51%
+     - 2.25%
+     - fail
+   * - Top, worst own cell, top sign-off run
+     - VSS
+     - 25.32 mV, 3.62%
+     - 1.8%
+     - 31.65 mV, 4.52%
+     - 2.25%
+     - fail
+   * - Top, worst slice node, top sign-off run
+     - VDD
+     - 12.20 mV, 1.74%
+     - 1.8%
+     - 15.25 mV, 2.18%
+     - 2.25%
+     - pass
+   * - Top, worst slice node, top sign-off run
+     - VSS
+     - 13.38 mV, 1.91%
+     - 1.8%
+     - 16.73 mV, 2.39%
+     - 2.25%
+     - fail
+   * - Flat, slice and slice node, ``make ir-summary``
+     - VDD
+     - 13.86 mV, 1.98%
+     - 2.4%
+     - 17.32 mV, 2.47%
+     - 3.0%
+     - pass
+   * - Flat, slice and slice node, ``make ir-summary``
+     - VSS
+     - 17.02 mV, 2.43%
+     - 2.4%
+     - 21.27 mV, 3.04%
+     - 3.0%
+     - fail
+
+The slice passes on both rails. Its worst ``VDD`` drop is at the clock
+root buffer ``clkbuf_0_u_tile_test.s3_clock`` (47.79, 27.27), at the
+west end of a row that begins beside the halo of macro 3, 2 um short of
+the row's first ``VDD`` M5 strap. Its worst ``VSS`` drop runs along the whole ``VSS`` rail at
+y = 50.76, the inner edge of the lower arm under the notch. The lower
+arm's ``VSS`` M5 straps stop at y = 50.24, short of that rail, which is
+fed only from the spine arm up to 50 um away. Away from that rail the
+worst ``VSS`` drop is 1.14 mV, and the macro pins see 0.72 mV. The rail
+at the notch edge takes 87% of the slice's share.
+
+The top fails. Its own cells at the north junction see 2.81% on ``VDD``
+at (97.8, 506.8) and 3.62% on ``VSS`` at (130.0, 485.5), 1.6 and 2.0
+times the top's share, and at 1.25 times that power both exceed the whole 3%
+requirement. At the slice nodes ``VDD`` passes with 12.20 mV (slice 0)
+and ``VSS`` fails with 13.38 mV (slice 7) against 12.6 mV, and the flat
+``VSS`` figure misses 21.0 mV by 0.27 mV. The north junction is also
+where the top's router left most of its 7,731 violations, so its wires
+and cells there will change.
+
+No top figure here is a sign-off figure. The requirements ask for the
+drop with timing closed, and the top's timing is not closed: the routed
+top misses setup by 55.3 ps at SS on 7 endpoints and hold by 13.7 ps at
+FF on 9, and its router stopped with violations left. The drops rest on
+the table macro's typical view and on ``power.macro_mw``, so they are
+estimates until a memory with views at every corner and its own power
+replaces it.
 
 Instances and flops
 -------------------
