@@ -501,7 +501,11 @@ where LEVEL is ``hz_slice`` or ``hz_top``.
 
 The Liberty views are timing models written from the routed database
 with its extracted wires, one corner a session. The top's GDS holds the
-slice's GDS eight times.
+slice's GDS eight times. The three SPEF files of a level carry the same
+parasitics and differ only in their date line, since the kit gives one
+set of layer resistances and capacitances for every corner (both levels'
+files of the run compared). The corners differ in their cell Liberty
+alone.
 
 Table macro
 -----------
