@@ -163,9 +163,11 @@ Top, slices included                     177.6 mW, 140.9 mW in the
 Current per rail at 0.7 V                254 mA, 5.1 mA per bump
 =======================================  ==============================
 
-Each table macro counts at its Liberty power plus ``power.macro_mw``
-(2.13 mW), which is 2.75 to 2.77 mW in this run, not the 3 mW per SRAM
-of the requirements. The specification's power grid section gives the
+Each table macro counted at its Liberty power plus the plan's
+``power.macro_mw`` of 2.13 mW in this run, 2.75 to 2.77 mW. The
+addition is now 2.383 mW, which puts every macro at 3 mW or more and
+the slice at 18.62 mW (12.04 mW in the macros) with the same worst drop
+of 0.52% (``signoff run --only power,ir``, commit 9d4a195). The specification's power grid section gives the
 drop per rail. The slice passes its share. The top fails: its own cells
 at the north junction see 19.6 mV on ``VDD`` and 25.3 mV on ``VSS`` at
 the workload's power, 24.6 mV and 31.6 mV at 1.25 times that power,

@@ -945,14 +945,16 @@ commits 0e47454 (slice) and 6ee0505 (top).
      - 9.7 mW
      - 13.9 mA, 3.8 uA/um² over the north region of 3,643 um²
 
-Each slice averages 2.44 uA/um² over its bounding box. The run counts
-each macro at its Liberty power (0.62 to 0.64 mW) plus ``power.macro_mw``
-of 2.13 mW, which is 2.75 to 2.77 mW and not the 3 mW per macro of the
-requirements, since ``power.macro_mw`` has not yet been reset from the
-sustained run as the section on macro power states. At 3 mW a macro the
-slice would draw 18.6 mW and the top 185.4 mW. Every static drop scales
-with the currents that cause it, so the drops below would rise by at
-most 5.5% in the slice and 4.4% at the top.
+Each slice averages 2.44 uA/um² over its bounding box. These runs
+counted each macro at its Liberty power (0.62 to 0.64 mW) plus the plan's
+``power.macro_mw`` of 2.13 mW, 2.75 to 2.77 mW a macro. With the
+addition set from the sustained run, as the section on macro power
+derives it, the slice's power and IR checks (``signoff run --only
+power,ir`` on the slice of the same flow, commit 9d4a195) give 18.62 mW,
+12.04 mW of it in the macros, and the same worst drop of 3.64 mV
+(0.52%), since the worst node lies on the ``VSS`` rail at the notch's
+edge away from the macros. At the top, the slices' own runs then count
+about 8 mW more, and every top drop would rise by at most 4.4%.
 
 The resistances are the kit's figures that sign-off's IR check uses. The
 sheet resistance is 1.268 ohm/sq on M1, 0.832 on M2, 0.487 on M4, 0.463
