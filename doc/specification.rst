@@ -120,9 +120,11 @@ stages in the next table.
      - Write into the macro, output queue entry, scoreboard release of a
        culled fragment.
 
-Without contention a fragment spends one cycle in each stage, so the
-table write comes five cycles after the slice port, within the limit of
-six. The read-modify-write loop from the macro's read data through the
+Without contention a fragment spends two cycles in S0, one in the port
+register and one in the input FIFO, and one cycle in each later stage.
+Its table write therefore lands at the sixth rising edge after the edge
+at which the port register takes it, which meets the limit of six
+cycles. The read-modify-write loop from the macro's read data through the
 forwarding, test and update back to the write register is the slice's
 critical loop, and it sits beside the macros.
 
@@ -408,7 +410,10 @@ ready comes straight from a register. The crossbar decodes the slice of
 each entry and grants by age as described in the previous section. Each
 slice has its own 130-bit path down the spine, with register stages as
 placed in the floorplan, and a credit counter in the top for the slice's
-input FIFO.
+input FIFO. Without contention a fragment transferred on a raster port is
+granted in the next cycle, so the slice's port register takes it R + 1
+rising edges after its transfer, with R the stages on the slice's input
+path (one in rows 0 and 1, two in rows 2 and 3).
 
 The top's in-credit counters reset to 0. Each slice sends eight
 ``in_credit`` pulses once its clear after reset has ended, and one pulse
@@ -965,9 +970,11 @@ Run                       Content
 ``test=reset_fabric``     an ``hclk`` reset in mid-traffic and an AHB write in the
                           first cycle after it
 ``test=strip``            a vertical strip of tiles at a retire latency of 56
-``test=sustained``        four ports, four different slices per cycle, retires
-                          after 56 cycles, gives the throughput figure and the
-                          activity for power
+``test=sustained``        one fragment to each slice on an idle unit, which gives
+                          the cycles from the slice port to the tile-entry write,
+                          then four ports, four different slices per cycle,
+                          retires after 56 cycles, which gives the throughput
+                          figure and the activity for power
 ``test=random``           uniformly random slices and tiles, reports its
                           throughput
 ``test=retire_errors``    retires of free, stale and foreign entries
@@ -978,6 +985,18 @@ Run                       Content
                           ``clk`` reset halfway and run again after it
 ``test=order``            fragments with common pixels on different raster ports
 ========================  ==========================================================
+
+The testbench sees the table only through the project's model of the
+table macro, since it may not reach inside the design. The model numbers
+each macro 4 x slice + bank from its instance path, counts its reads and
+writes, and keeps the time and row of its last write. ``test=sustained``
+takes the edge of each slice's table write from it and subtracts the R +
+1 edges from the raster port to the slice's port register. It prints
+``FIGURE slice_port_to_table_write_cycles`` and ``FIGURE
+raster_port_to_table_write_cycles`` as the largest over the slices, and
+fails when the first exceeds six. Each of its fragments must read and
+write the macro of its own bank once and leave the other three macros
+of its slice alone.
 
 The ordering rules are model-checked in Murphi before the scoreboard
 RTL is written. ``model/messages.m`` models the messages between the

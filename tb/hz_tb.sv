@@ -179,6 +179,7 @@ module hz_tb;
   int            valid_percent           = 100;
   longint        accepted_count          = 0;
   longint        accept_cycle            [longint];
+  real           accept_time             [longint];
   longint        last_activity_cycle     = 0;
 
   // Depth-stage model
@@ -347,6 +348,7 @@ module hz_tb;
         fragment = port_queue[p].pop_front();
         void'(model.accept(fragment, p, cycle));
         accept_cycle[longint'(fragment.reserved)] = cycle;
+        accept_time[longint'(fragment.reserved)]  = $realtime;
         accepted_count++;
         last_activity_cycle = cycle;
         if (!hresetn) begin
@@ -1005,12 +1007,100 @@ module hz_tb;
   endfunction
 
   // ==========================================================================
+  // Slice port to tile-entry write
+  // ==========================================================================
+  // One fragment for each slice on an idle unit, so that none meets another.
+  // The macro model gives the edge of each table write, and the slice's port
+  // register takes a fragment R + 1 edges after its raster transfer, for R
+  // stages on the slice's input path.
+  localparam int TABLE_WRITE_LIMIT = 6;
+
+  function automatic int input_stages(int slice);
+    return (slice / 2 >= 2) ? 2 : 1;
+  endfunction
+
+  function automatic int fragment_macro(fragment_t fragment);
+    return BANKS * fragment_slice(fragment) + int'(tile_bank(fragment.tile_x, fragment.tile_y));
+  endfunction
+
+  function automatic int fragment_row(fragment_t fragment);
+    return int'({fragment.tile_y[5:1], fragment.tile_x[5:4]});
+  endfunction
+
+  task automatic measure_table_write();
+    fragment_t probe [SLICES];
+    int        writes [fakeregfile_128x64_hook::MACROS];
+    int        reads [fakeregfile_128x64_hook::MACROS];
+    int        slice_port;
+    int        raster_port;
+    int        slowest_slice_port;
+    int        slowest_raster_port;
+
+    for (int m = 0; m < fakeregfile_128x64_hook::MACROS; m++) begin
+      writes[m] = fakeregfile_128x64_hook::write_count[m];
+      reads[m]  = fakeregfile_128x64_hook::read_count[m];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      probe[s] = tile_fragment(s, 100 + 17 * s, 1, 1, 0, 4'hF, 1, flat(24'h400000));
+      send(s % RASTER_PORTS, probe[s]);
+    end
+    foreach (probe[s]) begin
+      wait_arrived(probe[s], 1000);
+    end
+
+    // Each fragment reads and writes its own bank's macro once, and no other
+    slowest_slice_port  = 0;
+    slowest_raster_port = 0;
+    foreach (probe[s]) begin
+      int macro;
+      macro = fragment_macro(probe[s]);
+      for (int m = BANKS * s; m < BANKS * (s + 1); m++) begin
+        int expected;
+        expected = (m == macro) ? 1 : 0;
+        if (fakeregfile_128x64_hook::write_count[m] - writes[m] != expected ||
+            fakeregfile_128x64_hook::read_count[m] - reads[m] != expected) begin
+          fail($sformatf("table write probe: macro %0d of slice %0d took %0d reads and %0d writes, expected %0d of each",
+                         m % BANKS, s, fakeregfile_128x64_hook::read_count[m] - reads[m],
+                         fakeregfile_128x64_hook::write_count[m] - writes[m], expected));
+        end
+      end
+      if (!accept_time.exists(id_of(probe[s])) || fakeregfile_128x64_hook::write_count[macro] == writes[macro]) begin
+        fail($sformatf("table write probe: no transfer or no table write seen for slice %0d", s));
+        continue;
+      end
+      if (fakeregfile_128x64_hook::last_write_row[macro] != fragment_row(probe[s])) begin
+        fail($sformatf("table write probe: slice %0d wrote row %0d of macro %0d, expected row %0d", s,
+                       fakeregfile_128x64_hook::last_write_row[macro], macro % BANKS, fragment_row(probe[s])));
+      end
+      raster_port = int'($floor((fakeregfile_128x64_hook::last_write_time[macro] - accept_time[id_of(probe[s])])
+                                / period_ns + 0.5));
+      slice_port  = raster_port - input_stages(s) - 1;
+      $display("table write: slice %0d writes its entry %0d cycles after the raster port, %0d after the slice port",
+               s, raster_port, slice_port);
+      if (slice_port > slowest_slice_port) begin
+        slowest_slice_port = slice_port;
+      end
+      if (raster_port > slowest_raster_port) begin
+        slowest_raster_port = raster_port;
+      end
+    end
+    $display("FIGURE slice_port_to_table_write_cycles %0d", slowest_slice_port);
+    $display("FIGURE raster_port_to_table_write_cycles %0d", slowest_raster_port);
+    if (slowest_slice_port > TABLE_WRITE_LIMIT) begin
+      fail($sformatf("slice port to tile-entry write takes %0d cycles, above the limit of %0d",
+                     slowest_slice_port, TABLE_WRITE_LIMIT));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Test: sustained
   // ==========================================================================
   task automatic test_sustained();
     real         rate;
     logic [31:0] held [SLICES];
     start_unit(1'b0);
+    measure_table_write();
     table_clear(1'b1);
 
     // Depth layers over three regions of four row pairs, in tile-major or

@@ -3,6 +3,46 @@
 // Simulation model of the 128x64 1R1W table macro
 // ============================================================================
 
+// ----------------------------------------------------------------------------
+// Test hook
+// ----------------------------------------------------------------------------
+// Only the testbench reads these variables. A macro is numbered 4 x slice
+// + bank from the u_slice_N and g_table[B] parts of its own instance path,
+// and one outside a slice has number -1 and takes no part.
+package fakeregfile_128x64_hook;
+
+  localparam int MACROS = 32;
+
+  // Access counts and last write
+  int     write_count     [MACROS];
+  int     read_count      [MACROS];
+  real    last_write_time [MACROS];
+  int     last_write_row  [MACROS];
+
+  function automatic int digit_after(string path, string key);
+    byte digit;
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      digit = path[i + key.len()];
+      if (path.substr(i, i + key.len() - 1) == key && digit >= "0" && digit <= "9") begin
+        return int'(digit) - int'("0");
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int macro_number(string path);
+    int slice;
+    int bank;
+    slice = digit_after(path, "u_slice_");
+    bank  = digit_after(path, "g_table[");
+    if (slice < 0 || bank < 0 || 4 * slice + bank >= MACROS) begin
+      return -1;
+    end
+    return 4 * slice + bank;
+  endfunction
+
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -15,14 +55,28 @@ module fakeregfile_128x64 (
   output logic [63:0] rdata_out
 );
 
+  import fakeregfile_128x64_hook::*;
+
   logic [63:0] memory [128];
+  int          number = -1;
+
+  initial begin
+    number = macro_number($sformatf("%m"));
+  end
 
   // --------------------------------------------------------------------------
   // Write port
   // --------------------------------------------------------------------------
-  always_ff @(posedge wclk) begin
-    if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  always @(posedge wclk) begin
+    if (wen_in) begin : update
+      logic [63:0] written;
+      written = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= written;
+      if (number >= 0) begin
+        write_count[number]     = write_count[number] + 1;
+        last_write_time[number] = $realtime;
+        last_write_row[number]  = int'(waddr_in);
+      end
     end
   end
 
@@ -31,9 +85,12 @@ module fakeregfile_128x64 (
   // --------------------------------------------------------------------------
   // A read and a write of one row at one edge return the old word, because
   // the write above lands after every read of that edge.
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (number >= 0) begin
+        read_count[number] = read_count[number] + 1;
+      end
     end
   end
 
