@@ -981,8 +981,10 @@ Run                       Content
 ``test=registers``        every register, unmapped addresses and sizes, ERROR
                           responses, and ``ACCEPTED_3`` counted past bit 15 by
                           66,560 trivially accepted fragments
-``test=mbist``            memory BIST in ``mbist`` mode, and a run stopped by a
-                          ``clk`` reset halfway and run again after it
+``test=mbist``            memory BIST in ``mbist`` mode, a run stopped by a
+                          ``clk`` reset halfway and run again after it, and runs
+                          with a stuck bit and with a coupling fault planted in
+                          one macro each, which ``MBIST_MAP`` must name
 ``test=order``            fragments with common pixels on different raster ports
 ========================  ==========================================================
 
@@ -997,6 +999,16 @@ raster_port_to_table_write_cycles`` as the largest over the slices, and
 fails when the first exceeds six. Each of its fragments must read and
 write the macro of its own bank once and leave the other three macros
 of its slice alone.
+
+The testbench also plants faults through the model. A stuck bit reads
+as 0 or 1 in one row of one macro. A coupling fault clears one bit of a
+row whenever the same bit of a lower row rises from 0 to 1, which only
+the reads of the descending read 1, write 0 element of March C- find.
+``test=mbist`` places the first in a macro of slices 0 to 3 and the
+second in one of slices 4 to 7, chosen by the seed, and expects
+``mbist_fail``, ``STATUS.MBIST_FAIL`` and exactly that macro's bit of
+``MBIST_MAP`` after each run, and a clean result once the fault is
+removed.
 
 The ordering rules are model-checked in Murphi before the scoreboard
 RTL is written. ``model/messages.m`` models the messages between the

@@ -2134,6 +2134,10 @@ module hz_tb;
   // ==========================================================================
   // Test: mbist
   // ==========================================================================
+  localparam int MACRO_ROWS = 128;
+
+  int bist_cycles = 0;
+
   task automatic wait_mbist_done(output int waited);
     waited = 0;
     while (!mbist_done) begin
@@ -2159,24 +2163,74 @@ module hz_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic expect_mbist_pass(string when);
+  task automatic expect_mbist_result(string when, logic [31:0] expected_map);
+    logic [31:0] map;
     logic [31:0] status;
-    if (mbist_fail !== 1'b0) begin
-      fail($sformatf("mbist_fail set on fault-free macros %s", when));
+    logic        error;
+    if (mbist_fail !== (expected_map != 0)) begin
+      fail($sformatf("mbist_fail %b %s, expected %b", mbist_fail, when, expected_map != 0));
     end
-    expect_read(12'h00C, 32'h0, $sformatf("MBIST_MAP %s", when));
+    ahb_read(12'h00C, map, error);
+    if (error || map !== expected_map) begin
+      fail($sformatf("MBIST_MAP %08h %s, expected %08h", map, when, expected_map));
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (map[i]) begin
+        $display("mbist: MBIST_MAP names macro %0d of slice %0d, %s", i % BANKS, i / BANKS, when);
+      end
+    end
     read_status(status);
-    if (status[3:2] != 2'b01) begin
-      fail($sformatf("STATUS %08h %s, expected MBIST_DONE and no MBIST_FAIL", status, when));
+    if (status[3:2] != {expected_map != 0, 1'b1}) begin
+      fail($sformatf("STATUS %08h %s, expected MBIST_DONE set and MBIST_FAIL %b", status, when,
+                     expected_map != 0));
     end
   endtask
 
+  // A run that starts from the first element takes as long as the first
+  task automatic finish_mbist_run(string when, logic [31:0] expected_map);
+    int waited;
+    wait_mbist_done(waited);
+    $display("mbist: done %0d cycles after reset, %s", waited, when);
+    if (waited != bist_cycles) begin
+      fail($sformatf("memory BIST took %0d cycles %s, %0d in the first run", waited, when, bist_cycles));
+    end
+    expect_mbist_result(when, expected_map);
+  endtask
+
+  // Faults in the macro model, chosen by the seed
+  function automatic int plant_stuck_bit(int slice);
+    fakeregfile_128x64_hook::fault_macro = BANKS * slice + rng.below(BANKS);
+    fakeregfile_128x64_hook::fault_row   = rng.below(MACRO_ROWS);
+    fakeregfile_128x64_hook::fault_bit   = rng.below(64);
+    fakeregfile_128x64_hook::fault_value = 1'(rng.below(2));
+    fakeregfile_128x64_hook::fault_kind  = fakeregfile_128x64_hook::FAULT_STUCK;
+    $display("mbist: macro %0d of slice %0d has bit %0d of row %0d stuck at %0d",
+             fakeregfile_128x64_hook::fault_macro % BANKS, slice, fakeregfile_128x64_hook::fault_bit,
+             fakeregfile_128x64_hook::fault_row, fakeregfile_128x64_hook::fault_value);
+    return fakeregfile_128x64_hook::fault_macro;
+  endfunction
+
+  // Element 3 (down, read 0, write 1) sets the victim, the later write of
+  // the lower aggressor clears it, and only the reads of element 4 (down,
+  // read 1, write 0) see it before element 4 writes the row again.
+  function automatic int plant_coupling_fault(int slice);
+    fakeregfile_128x64_hook::fault_macro     = BANKS * slice + rng.below(BANKS);
+    fakeregfile_128x64_hook::fault_aggressor = rng.below(MACRO_ROWS - 1);
+    fakeregfile_128x64_hook::fault_row       = fakeregfile_128x64_hook::fault_aggressor + 1 +
+                                               rng.below(MACRO_ROWS - 1 - fakeregfile_128x64_hook::fault_aggressor);
+    fakeregfile_128x64_hook::fault_bit       = rng.below(64);
+    fakeregfile_128x64_hook::fault_kind      = fakeregfile_128x64_hook::FAULT_COUPLING;
+    $display("mbist: macro %0d of slice %0d clears bit %0d of row %0d when that bit of row %0d rises",
+             fakeregfile_128x64_hook::fault_macro % BANKS, slice, fakeregfile_128x64_hook::fault_bit,
+             fakeregfile_128x64_hook::fault_row, fakeregfile_128x64_hook::fault_aggressor);
+    return fakeregfile_128x64_hook::fault_macro;
+  endfunction
+
   task automatic test_mbist();
-    int          waited;
-    int          restarted;
     longint      accepts_before;
     logic [31:0] status;
     fragment_t   after [$];
+    int          faulty;
 
     // Traffic first, so that every macro holds read data from the table
     // when the unit enters mbist mode
@@ -2198,19 +2252,12 @@ module hz_tb;
     wait_cycles(12);
     @(negedge clk);
     rst_n = 1'b1;
-    wait_mbist_done(waited);
-    $display("mbist: done %0d cycles after reset", waited);
-    if (mbist_fail !== 1'b0) begin
-      fail("mbist_fail set on fault-free macros");
-    end
+    wait_mbist_done(bist_cycles);
+    $display("mbist: done %0d cycles after reset", bist_cycles);
     if (accepted_count != accepts_before) begin
       fail("a raster port accepted a fragment in mbist mode");
     end
-    expect_read(12'h00C, 32'h0, "MBIST_MAP");
-    read_status(status);
-    if (status[3:2] != 2'b01) begin
-      fail($sformatf("STATUS %08h after memory BIST, expected MBIST_DONE and no MBIST_FAIL", status));
-    end
+    expect_mbist_result("after the first run", 32'h0);
     expect_write_ok(12'h004, 32'h1, "CTRL.CLEAR in mbist mode");
     wait_cycles(200);
     read_status(status);
@@ -2224,18 +2271,24 @@ module hz_tb;
     // A reset halfway through a run stops it, and the next run starts from
     // the first element after the clear, so it takes as long as the first.
     mbist_reset("after a finished run");
-    wait_cycles(waited / 2);
+    wait_cycles(bist_cycles / 2);
     if (mbist_done) begin
       fail("mbist_done high halfway through a run");
     end
     mbist_reset("halfway through a run");
-    wait_mbist_done(restarted);
-    $display("mbist: done %0d cycles after a reset in mid-run", restarted);
-    if (restarted != waited) begin
-      fail($sformatf("memory BIST took %0d cycles after a reset in mid-run, %0d after the first reset",
-                     restarted, waited));
-    end
-    expect_mbist_pass("after a reset in mid-run");
+    finish_mbist_run("after a reset halfway through a run", 32'h0);
+
+    // A stuck bit in one macro of slices 0 to 3, then a coupling fault in
+    // one of slices 4 to 7, each named in MBIST_MAP, then no fault again
+    faulty = plant_stuck_bit(rng.below(4));
+    mbist_reset("before a run with a stuck bit");
+    finish_mbist_run("with a stuck bit", 32'h1 << faulty);
+    faulty = plant_coupling_fault(4 + rng.below(4));
+    mbist_reset("before a run with a coupling fault");
+    finish_mbist_run("with a coupling fault", 32'h1 << faulty);
+    fakeregfile_128x64_hook::fault_kind = fakeregfile_128x64_hook::FAULT_NONE;
+    mbist_reset("after the faulty runs");
+    finish_mbist_run("after the faults are removed", 32'h0);
 
     // Back to functional mode through a reset; the table is cleared again.
     @(posedge clk);

@@ -6,18 +6,32 @@
 // ----------------------------------------------------------------------------
 // Test hook
 // ----------------------------------------------------------------------------
-// Only the testbench reads these variables. A macro is numbered 4 x slice
-// + bank from the u_slice_N and g_table[B] parts of its own instance path,
-// and one outside a slice has number -1 and takes no part.
+// Only the testbench reads or sets these variables. A macro is numbered
+// 4 x slice + bank from the u_slice_N and g_table[B] parts of its own
+// instance path, and one outside a slice has number -1 and takes no part.
 package fakeregfile_128x64_hook;
 
   localparam int MACROS = 32;
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_STUCK,
+    FAULT_COUPLING
+  } fault_e;
 
   // Access counts and last write
   int     write_count     [MACROS];
   int     read_count      [MACROS];
   real    last_write_time [MACROS];
   int     last_write_row  [MACROS];
+
+  // Planted fault
+  fault_e fault_kind      = FAULT_NONE;
+  int     fault_macro     = -1;
+  int     fault_row       = 0;
+  int     fault_bit       = 0;
+  logic   fault_value     = 1'b0;
+  int     fault_aggressor = 0;
 
   function automatic int digit_after(string path, string key);
     byte digit;
@@ -67,6 +81,8 @@ module fakeregfile_128x64 (
   // --------------------------------------------------------------------------
   // Write port
   // --------------------------------------------------------------------------
+  // A coupling fault clears the victim's bit when the same bit of the
+  // aggressor row rises from 0 to 1.
   always @(posedge wclk) begin
     if (wen_in) begin : update
       logic [63:0] written;
@@ -77,6 +93,10 @@ module fakeregfile_128x64 (
         last_write_time[number] = $realtime;
         last_write_row[number]  = int'(waddr_in);
       end
+      if (fault_kind == FAULT_COUPLING && fault_macro == number && int'(waddr_in) == fault_aggressor &&
+          !memory[waddr_in][fault_bit] && written[fault_bit]) begin
+        memory[fault_row][fault_bit] <= 1'b0;
+      end
     end
   end
 
@@ -84,10 +104,20 @@ module fakeregfile_128x64 (
   // Read port
   // --------------------------------------------------------------------------
   // A read and a write of one row at one edge return the old word, because
-  // the write above lands after every read of that edge.
+  // the write above lands after every read of that edge. A stuck bit shows
+  // in every read of its row.
+  function automatic logic [63:0] stored(logic [6:0] row);
+    logic [63:0] word;
+    word = memory[row];
+    if (fault_kind == FAULT_STUCK && fault_macro == number && int'(row) == fault_row) begin
+      word[fault_bit] = fault_value;
+    end
+    return word;
+  endfunction
+
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= stored(raddr_in);
       if (number >= 0) begin
         read_count[number] = read_count[number] + 1;
       end
