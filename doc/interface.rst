@@ -321,15 +321,18 @@ Memory BIST
 
 With ``mbist_mode`` = 1 the controller runs March C- on all 32 macros
 once the clear after reset has ended, and then raises ``mbist_done``.
-``mbist_fail`` is 1 when any macro read back a wrong word. ``mbist_done``
-and ``mbist_fail`` stay until the next reset, and ``MBIST_MAP`` gives the
-failing macros. Macro m of slice s in ``MBIST_MAP`` is the table macro
-of bank m (section Tile mapping) in that slice. March C- makes 10 operations on each of the 128 rows, so
-the test takes about 1,300 cycles of ``clk``. A reset of ``clk`` during
-the test stops it, and the test runs again after that reset while
-``mbist_mode`` stays 1. The BIST leaves its last data background in the
-table. The mode pins change only under reset, so the clear after that
-reset restores every entry before the first fragment.
+``mbist_fail`` is 1 when any macro read back a wrong word.
+``mbist_done`` and ``mbist_fail`` stay until the next reset, and
+``MBIST_MAP`` gives the failing macros. Macro m of slice s in
+``MBIST_MAP`` is the table macro of bank m (section Tile mapping) in
+that slice. March C- makes 10 operations on each of the 128 rows, so the
+test takes about 1,300 cycles of ``clk``. A reset of ``clk`` during the
+test stops it, and the test runs again after that reset while
+``mbist_mode`` stays 1. Every run after a reset, whether the test before
+it finished or was stopped, is a whole March C- pass from its first
+element. The BIST leaves its last data background in the table. The mode
+pins change only under reset, so the clear after that reset restores
+every entry before the first fragment.
 
 Concurrent requests
 ===================

@@ -981,10 +981,12 @@ Run                       Content
 ``test=registers``        every register, unmapped addresses and sizes, ERROR
                           responses, and ``ACCEPTED_3`` counted past bit 15 by
                           66,560 trivially accepted fragments
-``test=mbist``            memory BIST in ``mbist`` mode, a run stopped by a
-                          ``clk`` reset halfway and run again after it, and runs
-                          with a stuck bit and with a coupling fault planted in
-                          one macro each, which ``MBIST_MAP`` must name
+``test=mbist``            memory BIST in ``mbist`` mode, a ``clk`` reset after a
+                          finished run, halfway through a run and three
+                          quarters through one, each followed by a whole run,
+                          and runs with a stuck bit and with a coupling fault
+                          planted in one macro each, which ``MBIST_MAP`` must
+                          name
 ``test=order``            fragments with common pixels on different raster ports
 ========================  ==========================================================
 
@@ -992,13 +994,13 @@ The testbench sees the table only through the project's model of the
 table macro, since it may not reach inside the design. The model numbers
 each macro 4 x slice + bank from its instance path, counts its reads and
 writes, and keeps the time and row of its last write. ``test=sustained``
-takes the edge of each slice's table write from it and subtracts the R +
-1 edges from the raster port to the slice's port register. It prints
+takes the edge of each slice's table write from it and subtracts the
+R + 1 edges from the raster port to the slice's port register. It prints
 ``FIGURE slice_port_to_table_write_cycles`` and ``FIGURE
 raster_port_to_table_write_cycles`` as the largest over the slices, and
 fails when the first exceeds six. Each of its fragments must read and
-write the macro of its own bank once and leave the other three macros
-of its slice alone.
+write the macro of its own bank once and leave the other three macros of
+its slice alone.
 
 The testbench also plants faults through the model. A stuck bit reads
 as 0 or 1 in one row of one macro. A coupling fault clears one bit of a
@@ -1009,6 +1011,13 @@ second in one of slices 4 to 7, chosen by the seed, and expects
 ``mbist_fail``, ``STATUS.MBIST_FAIL`` and exactly that macro's bit of
 ``MBIST_MAP`` after each run, and a clean result once the fault is
 removed.
+
+Every BIST run in ``test=mbist`` must take as many cycles from its reset
+to ``mbist_done`` as the first run, and in that time every macro must
+take exactly the accesses of one March C- pass, which the model counts.
+These are 640 reads and 640 writes, 384 of them with the background of
+zeros and 256 with the background of ones. The writes of the clear
+after reset are left out by their word, which is neither background.
 
 The ordering rules are model-checked in Murphi before the scoreboard
 RTL is written. ``model/messages.m`` models the messages between the

@@ -2134,9 +2134,50 @@ module hz_tb;
   // ==========================================================================
   // Test: mbist
   // ==========================================================================
-  localparam int MACRO_ROWS = 128;
+  // From the end of a reset to mbist_done every macro takes one March C-
+  // pass, which reads each row five times and writes it three times with
+  // the background of zeros and twice with the background of ones. The
+  // writes of the clear after reset are neither.
+  localparam int MACRO_ROWS   = 128;
+  localparam int MARCH_ZEROS  = 3 * MACRO_ROWS;
+  localparam int MARCH_ONES   = 2 * MACRO_ROWS;
+  localparam int MARCH_READS  = 5 * MACRO_ROWS;
 
   int bist_cycles = 0;
+  int bist_zeros  [fakeregfile_128x64_hook::MACROS];
+  int bist_ones   [fakeregfile_128x64_hook::MACROS];
+  int bist_reads  [fakeregfile_128x64_hook::MACROS];
+
+  function automatic void mark_macro_accesses();
+    for (int m = 0; m < fakeregfile_128x64_hook::MACROS; m++) begin
+      bist_zeros[m] = fakeregfile_128x64_hook::zero_writes[m];
+      bist_ones[m]  = fakeregfile_128x64_hook::one_writes[m];
+      bist_reads[m] = fakeregfile_128x64_hook::read_count[m];
+    end
+  endfunction
+
+  function automatic void expect_march_accesses(string when);
+    int wrong;
+    wrong = 0;
+    for (int m = 0; m < fakeregfile_128x64_hook::MACROS; m++) begin
+      int zeros;
+      int ones;
+      int reads;
+      zeros = fakeregfile_128x64_hook::zero_writes[m] - bist_zeros[m];
+      ones  = fakeregfile_128x64_hook::one_writes[m] - bist_ones[m];
+      reads = fakeregfile_128x64_hook::read_count[m] - bist_reads[m];
+      if (zeros != MARCH_ZEROS || ones != MARCH_ONES || reads != MARCH_READS) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("macro %0d of slice %0d took %0d writes of zeros, %0d of ones and %0d reads %s, expected %0d, %0d and %0d",
+                         m % BANKS, m / BANKS, zeros, ones, reads, when, MARCH_ZEROS, MARCH_ONES, MARCH_READS));
+        end
+      end
+    end
+    if (wrong > 1) begin
+      fail($sformatf("%0d macros in all took other accesses than March C- %s", wrong, when));
+    end
+  endfunction
 
   task automatic wait_mbist_done(output int waited);
     waited = 0;
@@ -2161,6 +2202,7 @@ module hz_tb;
     end
     @(negedge clk);
     rst_n = 1'b1;
+    mark_macro_accesses();
   endtask
 
   task automatic expect_mbist_result(string when, logic [31:0] expected_map);
@@ -2175,7 +2217,7 @@ module hz_tb;
       fail($sformatf("MBIST_MAP %08h %s, expected %08h", map, when, expected_map));
     end
     for (int i = 0; i < 32; i++) begin
-      if (map[i]) begin
+      if (map[i] && expected_map != 0) begin
         $display("mbist: MBIST_MAP names macro %0d of slice %0d, %s", i % BANKS, i / BANKS, when);
       end
     end
@@ -2194,7 +2236,17 @@ module hz_tb;
     if (waited != bist_cycles) begin
       fail($sformatf("memory BIST took %0d cycles %s, %0d in the first run", waited, when, bist_cycles));
     end
+    expect_march_accesses(when);
     expect_mbist_result(when, expected_map);
+  endtask
+
+  task automatic interrupt_mbist_run(int cycles, string when);
+    mbist_reset("before a run that is cut");
+    wait_cycles(cycles);
+    if (mbist_done) begin
+      fail($sformatf("mbist_done high %0d cycles into a run of %0d", cycles, bist_cycles));
+    end
+    mbist_reset(when);
   endtask
 
   // Faults in the macro model, chosen by the seed
@@ -2252,8 +2304,10 @@ module hz_tb;
     wait_cycles(12);
     @(negedge clk);
     rst_n = 1'b1;
+    mark_macro_accesses();
     wait_mbist_done(bist_cycles);
     $display("mbist: done %0d cycles after reset", bist_cycles);
+    expect_march_accesses("in the first run");
     if (accepted_count != accepts_before) begin
       fail("a raster port accepted a fragment in mbist mode");
     end
@@ -2268,15 +2322,14 @@ module hz_tb;
       fail("mbist_done or mbist_fail changed before reset");
     end
 
-    // A reset halfway through a run stops it, and the next run starts from
-    // the first element after the clear, so it takes as long as the first.
+    // Every run after a reset, whether the last run finished or was cut,
+    // starts from the first element after the clear.
     mbist_reset("after a finished run");
-    wait_cycles(bist_cycles / 2);
-    if (mbist_done) begin
-      fail("mbist_done high halfway through a run");
-    end
-    mbist_reset("halfway through a run");
+    finish_mbist_run("after a finished run", 32'h0);
+    interrupt_mbist_run(bist_cycles / 2, "halfway through a run");
     finish_mbist_run("after a reset halfway through a run", 32'h0);
+    interrupt_mbist_run(3 * bist_cycles / 4, "three quarters through a run");
+    finish_mbist_run("after a reset three quarters through a run", 32'h0);
 
     // A stuck bit in one macro of slices 0 to 3, then a coupling fault in
     // one of slices 4 to 7, each named in MBIST_MAP, then no fault again

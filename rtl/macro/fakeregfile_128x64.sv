@@ -19,8 +19,11 @@ package fakeregfile_128x64_hook;
     FAULT_COUPLING
   } fault_e;
 
-  // Access counts and last write
+  // Access counts and last write, with the writes of the two BIST
+  // backgrounds, all zeros and all ones, also counted apart
   int     write_count     [MACROS];
+  int     zero_writes     [MACROS];
+  int     one_writes      [MACROS];
   int     read_count      [MACROS];
   real    last_write_time [MACROS];
   int     last_write_row  [MACROS];
@@ -90,6 +93,8 @@ module fakeregfile_128x64 (
       memory[waddr_in] <= written;
       if (number >= 0) begin
         write_count[number]     = write_count[number] + 1;
+        zero_writes[number]     = zero_writes[number] + int'(written == '0);
+        one_writes[number]      = one_writes[number] + int'(written == '1);
         last_write_time[number] = $realtime;
         last_write_row[number]  = int'(waddr_in);
       end
