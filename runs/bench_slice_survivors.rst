@@ -118,3 +118,8 @@ survivor 1, but no block of the unit drives the slice that way. The
 top's own survivors 4, 23, 96 and 109 were not examined here. The
 mid-run reset misses a controller that keeps its element counter
 through reset (section Bad inputs).
+
+A later change of the bench closes that gap and catches survivor 97 by
+a count of the macro reads in each BIST run, through a test hook in the
+macro model (Run record: table write latency and memory BIST faults in
+the bench). Survivors 1 and 2 stand.

@@ -136,7 +136,10 @@ the run fails.
 Open
 ====
 
-Survivors 4, 23 and 109 stand, for the reasons above. A faulty macro
+Survivors 4, 23 and 109 stand, for the reasons above. A later change of
+the bench gave the macro model a test hook that counts each macro's
+accesses and plants a coupling fault, and survivor 4 is caught since
+(Run record: table write latency and memory BIST faults in the bench). A faulty macro
 for survivor 4 needs another model of the table macro, and the mutant
 check builds the design with the model that the design names. No
 scratch run tried the ``scan_en`` pulse or the ``hclk`` reset at the

@@ -506,6 +506,19 @@ measures them. Area is the standard cell area after that stage.
      - 47,163 running total
      - not measured
 
+   * - Table write latency and BIST faults in the bench
+       (`Table write latency and memory BIST faults in the bench`_)
+     - both, bench
+     - 1da99f9
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+.. _Table write latency and memory BIST faults in the bench: bench_table_write_bist.rst
 .. _Top ECO with the routed wires kept: top_eco_kept_wires.rst
 .. _Top mutant survivors and the bench: bench_top_survivors.rst
 .. _Slice mutant survivors and the bench: bench_slice_survivors.rst
