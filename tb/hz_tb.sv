@@ -179,6 +179,7 @@ module hz_tb;
   int            valid_percent           = 100;
   longint        accepted_count          = 0;
   longint        accept_cycle            [longint];
+  real           accept_time             [longint];
   longint        last_activity_cycle     = 0;
 
   // Depth-stage model
@@ -347,6 +348,7 @@ module hz_tb;
         fragment = port_queue[p].pop_front();
         void'(model.accept(fragment, p, cycle));
         accept_cycle[longint'(fragment.reserved)] = cycle;
+        accept_time[longint'(fragment.reserved)]  = $realtime;
         accepted_count++;
         last_activity_cycle = cycle;
         if (!hresetn) begin
@@ -1005,12 +1007,100 @@ module hz_tb;
   endfunction
 
   // ==========================================================================
+  // Slice port to tile-entry write
+  // ==========================================================================
+  // One fragment for each slice on an idle unit, so that none meets another.
+  // The macro model gives the edge of each table write, and the slice's port
+  // register takes a fragment R + 1 edges after its raster transfer, for R
+  // stages on the slice's input path.
+  localparam int TABLE_WRITE_LIMIT = 6;
+
+  function automatic int input_stages(int slice);
+    return (slice / 2 >= 2) ? 2 : 1;
+  endfunction
+
+  function automatic int fragment_macro(fragment_t fragment);
+    return BANKS * fragment_slice(fragment) + int'(tile_bank(fragment.tile_x, fragment.tile_y));
+  endfunction
+
+  function automatic int fragment_row(fragment_t fragment);
+    return int'({fragment.tile_y[5:1], fragment.tile_x[5:4]});
+  endfunction
+
+  task automatic measure_table_write();
+    fragment_t probe [SLICES];
+    int        writes [fakeregfile_128x64_hook::MACROS];
+    int        reads [fakeregfile_128x64_hook::MACROS];
+    int        slice_port;
+    int        raster_port;
+    int        slowest_slice_port;
+    int        slowest_raster_port;
+
+    for (int m = 0; m < fakeregfile_128x64_hook::MACROS; m++) begin
+      writes[m] = fakeregfile_128x64_hook::write_count[m];
+      reads[m]  = fakeregfile_128x64_hook::read_count[m];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      probe[s] = tile_fragment(s, 100 + 17 * s, 1, 1, 0, 4'hF, 1, flat(24'h400000));
+      send(s % RASTER_PORTS, probe[s]);
+    end
+    foreach (probe[s]) begin
+      wait_arrived(probe[s], 1000);
+    end
+
+    // Each fragment reads and writes its own bank's macro once, and no other
+    slowest_slice_port  = 0;
+    slowest_raster_port = 0;
+    foreach (probe[s]) begin
+      int macro;
+      macro = fragment_macro(probe[s]);
+      for (int m = BANKS * s; m < BANKS * (s + 1); m++) begin
+        int expected;
+        expected = (m == macro) ? 1 : 0;
+        if (fakeregfile_128x64_hook::write_count[m] - writes[m] != expected ||
+            fakeregfile_128x64_hook::read_count[m] - reads[m] != expected) begin
+          fail($sformatf("table write probe: macro %0d of slice %0d took %0d reads and %0d writes, expected %0d of each",
+                         m % BANKS, s, fakeregfile_128x64_hook::read_count[m] - reads[m],
+                         fakeregfile_128x64_hook::write_count[m] - writes[m], expected));
+        end
+      end
+      if (!accept_time.exists(id_of(probe[s])) || fakeregfile_128x64_hook::write_count[macro] == writes[macro]) begin
+        fail($sformatf("table write probe: no transfer or no table write seen for slice %0d", s));
+        continue;
+      end
+      if (fakeregfile_128x64_hook::last_write_row[macro] != fragment_row(probe[s])) begin
+        fail($sformatf("table write probe: slice %0d wrote row %0d of macro %0d, expected row %0d", s,
+                       fakeregfile_128x64_hook::last_write_row[macro], macro % BANKS, fragment_row(probe[s])));
+      end
+      raster_port = int'($floor((fakeregfile_128x64_hook::last_write_time[macro] - accept_time[id_of(probe[s])])
+                                / period_ns + 0.5));
+      slice_port  = raster_port - input_stages(s) - 1;
+      $display("table write: slice %0d writes its entry %0d cycles after the raster port, %0d after the slice port",
+               s, raster_port, slice_port);
+      if (slice_port > slowest_slice_port) begin
+        slowest_slice_port = slice_port;
+      end
+      if (raster_port > slowest_raster_port) begin
+        slowest_raster_port = raster_port;
+      end
+    end
+    $display("FIGURE slice_port_to_table_write_cycles %0d", slowest_slice_port);
+    $display("FIGURE raster_port_to_table_write_cycles %0d", slowest_raster_port);
+    if (slowest_slice_port > TABLE_WRITE_LIMIT) begin
+      fail($sformatf("slice port to tile-entry write takes %0d cycles, above the limit of %0d",
+                     slowest_slice_port, TABLE_WRITE_LIMIT));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Test: sustained
   // ==========================================================================
   task automatic test_sustained();
     real         rate;
     logic [31:0] held [SLICES];
     start_unit(1'b0);
+    measure_table_write();
     table_clear(1'b1);
 
     // Depth layers over three regions of four row pairs, in tile-major or
@@ -2044,6 +2134,51 @@ module hz_tb;
   // ==========================================================================
   // Test: mbist
   // ==========================================================================
+  // From the end of a reset to mbist_done every macro takes one March C-
+  // pass, which reads each row five times and writes it three times with
+  // the background of zeros and twice with the background of ones. The
+  // writes of the clear after reset are neither.
+  localparam int MACRO_ROWS   = 128;
+  localparam int MARCH_ZEROS  = 3 * MACRO_ROWS;
+  localparam int MARCH_ONES   = 2 * MACRO_ROWS;
+  localparam int MARCH_READS  = 5 * MACRO_ROWS;
+
+  int bist_cycles = 0;
+  int bist_zeros  [fakeregfile_128x64_hook::MACROS];
+  int bist_ones   [fakeregfile_128x64_hook::MACROS];
+  int bist_reads  [fakeregfile_128x64_hook::MACROS];
+
+  function automatic void mark_macro_accesses();
+    for (int m = 0; m < fakeregfile_128x64_hook::MACROS; m++) begin
+      bist_zeros[m] = fakeregfile_128x64_hook::zero_writes[m];
+      bist_ones[m]  = fakeregfile_128x64_hook::one_writes[m];
+      bist_reads[m] = fakeregfile_128x64_hook::read_count[m];
+    end
+  endfunction
+
+  function automatic void expect_march_accesses(string when);
+    int wrong;
+    wrong = 0;
+    for (int m = 0; m < fakeregfile_128x64_hook::MACROS; m++) begin
+      int zeros;
+      int ones;
+      int reads;
+      zeros = fakeregfile_128x64_hook::zero_writes[m] - bist_zeros[m];
+      ones  = fakeregfile_128x64_hook::one_writes[m] - bist_ones[m];
+      reads = fakeregfile_128x64_hook::read_count[m] - bist_reads[m];
+      if (zeros != MARCH_ZEROS || ones != MARCH_ONES || reads != MARCH_READS) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("macro %0d of slice %0d took %0d writes of zeros, %0d of ones and %0d reads %s, expected %0d, %0d and %0d",
+                         m % BANKS, m / BANKS, zeros, ones, reads, when, MARCH_ZEROS, MARCH_ONES, MARCH_READS));
+        end
+      end
+    end
+    if (wrong > 1) begin
+      fail($sformatf("%0d macros in all took other accesses than March C- %s", wrong, when));
+    end
+  endfunction
+
   task automatic wait_mbist_done(output int waited);
     waited = 0;
     while (!mbist_done) begin
@@ -2067,26 +2202,87 @@ module hz_tb;
     end
     @(negedge clk);
     rst_n = 1'b1;
+    mark_macro_accesses();
   endtask
 
-  task automatic expect_mbist_pass(string when);
+  task automatic expect_mbist_result(string when, logic [31:0] expected_map);
+    logic [31:0] map;
     logic [31:0] status;
-    if (mbist_fail !== 1'b0) begin
-      fail($sformatf("mbist_fail set on fault-free macros %s", when));
+    logic        error;
+    if (mbist_fail !== (expected_map != 0)) begin
+      fail($sformatf("mbist_fail %b %s, expected %b", mbist_fail, when, expected_map != 0));
     end
-    expect_read(12'h00C, 32'h0, $sformatf("MBIST_MAP %s", when));
+    ahb_read(12'h00C, map, error);
+    if (error || map !== expected_map) begin
+      fail($sformatf("MBIST_MAP %08h %s, expected %08h", map, when, expected_map));
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (map[i] && expected_map != 0) begin
+        $display("mbist: MBIST_MAP names macro %0d of slice %0d, %s", i % BANKS, i / BANKS, when);
+      end
+    end
     read_status(status);
-    if (status[3:2] != 2'b01) begin
-      fail($sformatf("STATUS %08h %s, expected MBIST_DONE and no MBIST_FAIL", status, when));
+    if (status[3:2] != {expected_map != 0, 1'b1}) begin
+      fail($sformatf("STATUS %08h %s, expected MBIST_DONE set and MBIST_FAIL %b", status, when,
+                     expected_map != 0));
     end
   endtask
+
+  // A run that starts from the first element takes as long as the first
+  task automatic finish_mbist_run(string when, logic [31:0] expected_map);
+    int waited;
+    wait_mbist_done(waited);
+    $display("mbist: done %0d cycles after reset, %s", waited, when);
+    if (waited != bist_cycles) begin
+      fail($sformatf("memory BIST took %0d cycles %s, %0d in the first run", waited, when, bist_cycles));
+    end
+    expect_march_accesses(when);
+    expect_mbist_result(when, expected_map);
+  endtask
+
+  task automatic interrupt_mbist_run(int cycles, string when);
+    mbist_reset("before a run that is cut");
+    wait_cycles(cycles);
+    if (mbist_done) begin
+      fail($sformatf("mbist_done high %0d cycles into a run of %0d", cycles, bist_cycles));
+    end
+    mbist_reset(when);
+  endtask
+
+  // Faults in the macro model, chosen by the seed
+  function automatic int plant_stuck_bit(int slice);
+    fakeregfile_128x64_hook::fault_macro = BANKS * slice + rng.below(BANKS);
+    fakeregfile_128x64_hook::fault_row   = rng.below(MACRO_ROWS);
+    fakeregfile_128x64_hook::fault_bit   = rng.below(64);
+    fakeregfile_128x64_hook::fault_value = 1'(rng.below(2));
+    fakeregfile_128x64_hook::fault_kind  = fakeregfile_128x64_hook::FAULT_STUCK;
+    $display("mbist: macro %0d of slice %0d has bit %0d of row %0d stuck at %0d",
+             fakeregfile_128x64_hook::fault_macro % BANKS, slice, fakeregfile_128x64_hook::fault_bit,
+             fakeregfile_128x64_hook::fault_row, fakeregfile_128x64_hook::fault_value);
+    return fakeregfile_128x64_hook::fault_macro;
+  endfunction
+
+  // Element 3 (down, read 0, write 1) sets the victim, the later write of
+  // the lower aggressor clears it, and only the reads of element 4 (down,
+  // read 1, write 0) see it before element 4 writes the row again.
+  function automatic int plant_coupling_fault(int slice);
+    fakeregfile_128x64_hook::fault_macro     = BANKS * slice + rng.below(BANKS);
+    fakeregfile_128x64_hook::fault_aggressor = rng.below(MACRO_ROWS - 1);
+    fakeregfile_128x64_hook::fault_row       = fakeregfile_128x64_hook::fault_aggressor + 1 +
+                                               rng.below(MACRO_ROWS - 1 - fakeregfile_128x64_hook::fault_aggressor);
+    fakeregfile_128x64_hook::fault_bit       = rng.below(64);
+    fakeregfile_128x64_hook::fault_kind      = fakeregfile_128x64_hook::FAULT_COUPLING;
+    $display("mbist: macro %0d of slice %0d clears bit %0d of row %0d when that bit of row %0d rises",
+             fakeregfile_128x64_hook::fault_macro % BANKS, slice, fakeregfile_128x64_hook::fault_bit,
+             fakeregfile_128x64_hook::fault_row, fakeregfile_128x64_hook::fault_aggressor);
+    return fakeregfile_128x64_hook::fault_macro;
+  endfunction
 
   task automatic test_mbist();
-    int          waited;
-    int          restarted;
     longint      accepts_before;
     logic [31:0] status;
     fragment_t   after [$];
+    int          faulty;
 
     // Traffic first, so that every macro holds read data from the table
     // when the unit enters mbist mode
@@ -2108,19 +2304,14 @@ module hz_tb;
     wait_cycles(12);
     @(negedge clk);
     rst_n = 1'b1;
-    wait_mbist_done(waited);
-    $display("mbist: done %0d cycles after reset", waited);
-    if (mbist_fail !== 1'b0) begin
-      fail("mbist_fail set on fault-free macros");
-    end
+    mark_macro_accesses();
+    wait_mbist_done(bist_cycles);
+    $display("mbist: done %0d cycles after reset", bist_cycles);
+    expect_march_accesses("in the first run");
     if (accepted_count != accepts_before) begin
       fail("a raster port accepted a fragment in mbist mode");
     end
-    expect_read(12'h00C, 32'h0, "MBIST_MAP");
-    read_status(status);
-    if (status[3:2] != 2'b01) begin
-      fail($sformatf("STATUS %08h after memory BIST, expected MBIST_DONE and no MBIST_FAIL", status));
-    end
+    expect_mbist_result("after the first run", 32'h0);
     expect_write_ok(12'h004, 32'h1, "CTRL.CLEAR in mbist mode");
     wait_cycles(200);
     read_status(status);
@@ -2131,21 +2322,26 @@ module hz_tb;
       fail("mbist_done or mbist_fail changed before reset");
     end
 
-    // A reset halfway through a run stops it, and the next run starts from
-    // the first element after the clear, so it takes as long as the first.
+    // Every run after a reset, whether the last run finished or was cut,
+    // starts from the first element after the clear.
     mbist_reset("after a finished run");
-    wait_cycles(waited / 2);
-    if (mbist_done) begin
-      fail("mbist_done high halfway through a run");
-    end
-    mbist_reset("halfway through a run");
-    wait_mbist_done(restarted);
-    $display("mbist: done %0d cycles after a reset in mid-run", restarted);
-    if (restarted != waited) begin
-      fail($sformatf("memory BIST took %0d cycles after a reset in mid-run, %0d after the first reset",
-                     restarted, waited));
-    end
-    expect_mbist_pass("after a reset in mid-run");
+    finish_mbist_run("after a finished run", 32'h0);
+    interrupt_mbist_run(bist_cycles / 2, "halfway through a run");
+    finish_mbist_run("after a reset halfway through a run", 32'h0);
+    interrupt_mbist_run(3 * bist_cycles / 4, "three quarters through a run");
+    finish_mbist_run("after a reset three quarters through a run", 32'h0);
+
+    // A stuck bit in one macro of slices 0 to 3, then a coupling fault in
+    // one of slices 4 to 7, each named in MBIST_MAP, then no fault again
+    faulty = plant_stuck_bit(rng.below(4));
+    mbist_reset("before a run with a stuck bit");
+    finish_mbist_run("with a stuck bit", 32'h1 << faulty);
+    faulty = plant_coupling_fault(4 + rng.below(4));
+    mbist_reset("before a run with a coupling fault");
+    finish_mbist_run("with a coupling fault", 32'h1 << faulty);
+    fakeregfile_128x64_hook::fault_kind = fakeregfile_128x64_hook::FAULT_NONE;
+    mbist_reset("after the faulty runs");
+    finish_mbist_run("after the faults are removed", 32'h0);
 
     // Back to functional mode through a reset; the table is cleared again.
     @(posedge clk);
