@@ -20,8 +20,6 @@ set_dont_use [lsearch -all -inline -not $dont_use SDF*]
 # ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
-# Top chain K runs through the top's own segment K and then through the four
-# chains of slice K in order, from the slice's scan_in[0] to its scan_out[3].
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "hz_slice"} {
     regexp {(\d+)$} [$inst getName] -> number
@@ -42,22 +40,21 @@ proc term_centre {iterm} {
   return [list $x $y]
 }
 
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by gating domain
 # ----------------------------------------------------------------------------
 # As in the slice, a gating domain is the clock net on the flops' CLK pins
-# before the tree, and each segment walks one domain at a time.
-set domains    [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend domains [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
-}
-# Gating domains on hclk, from the port net and the clock gates on it
+# before the tree. Gating domains on hclk are found from the port net and
+# the clock gates on it.
 set fabric_nets [list [[[$block findBTerm hclk] getNet] getName]]
 foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
   set inst [$iterm getInst]
@@ -66,28 +63,123 @@ foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
   }
 }
 
-set flop_count 0
-set centres    {}
+set domains    [dict create]
+set fabric     {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set domain [[[$inst findITerm CLK] getNet] getName]
+  if {$domain in $fabric_nets} {
+    lappend fabric [list $inst $x $y $domain]
+  } else {
+    dict lappend domains $domain [list $inst $x $y $domain]
+  }
+}
+set clk_count  0
 dict for {domain flops} $domains {
+  incr clk_count [llength $flops]
+}
+set flop_count [expr {$clk_count + [llength $fabric]}]
+puts "Top scan flops: $flop_count, [llength $fabric] of them on hclk"
+
+# ----------------------------------------------------------------------------
+# Serpentine over the clk flops
+# ----------------------------------------------------------------------------
+# The clk flops are ordered in bands 60 um high, west to east in one band
+# and back in the next, one gating domain after another by their centres.
+# The ungated domain spreads over the whole top, so a domain of more flops
+# than the limit below is first cut into 60 um squares. Every segment then
+# takes an equal stretch of this order, which may split a domain between
+# two segments.
+set band       [expr {60 * $dbu}]
+set piece_limit 512
+
+set units      {}
+dict for {domain flops} $domains {
+  if {[llength $flops] <= $piece_limit} {
+    set pieces [dict create $domain $flops]
+  } else {
+    set pieces [dict create]
+    foreach flop $flops {
+      dict lappend pieces "$domain [expr {[lindex $flop 1] / $band}] [expr {[lindex $flop 2] / $band}]" $flop
+    }
+  }
+  dict for {piece members} $pieces {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend units [list $row $along $piece $members]
+  }
+}
+set units      [lsort -integer -index 1 $units]
+set units      [lsort -integer -index 0 $units]
+
+# Each flop of the serpentine keeps its unit's number, and within a unit the
+# flops run the band's way, so that a cut leaves each side one area.
+set serpentine {}
+set number     0
+foreach unit $units {
+  lassign $unit row along piece members
+  set sign [expr {$row % 2 ? -1 : 1}]
+  set keyed {}
+  foreach flop $members {
+    lappend keyed [list [expr {$sign * [lindex $flop 1]}] $flop]
+  }
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend serpentine [concat [lindex $item 1] $number]
+  }
+  incr number
+}
+
+# Stretches of the serpentine of the given sizes, in order
+proc cut_serpentine {serpentine sizes} {
+  set parts {}
+  set first 0
+  foreach size $sizes {
+    lappend parts [lrange $serpentine $first [expr {$first + $size - 1}]]
+    incr first $size
+  }
+  return $parts
+}
+
+# Mean place of a list of flops
+proc centroid {flops} {
   set sum_x 0
   set sum_y 0
   foreach flop $flops {
     incr sum_x [lindex $flop 1]
     incr sum_y [lindex $flop 2]
   }
-  set size [llength $flops]
-  incr flop_count $size
-  lappend centres [list $domain [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size]
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
-puts "Top scan flops: $flop_count in [dict size $domains] gating domains"
 
 # ----------------------------------------------------------------------------
 # Segments
 # ----------------------------------------------------------------------------
-# The domains are cut by their centres into four bands of equal flop count
-# from north to south, one for each row of slices, and each band into a
-# west and an east half for the slice on that side. Slice N stands in row
-# N / 2, even numbers in the west column.
+# Top chain K runs from scan_in[K] through the top's own segment K and then
+# through the four chains of slice K, from the slice's scan_in[0] to its
+# scan_out[3] and on to scan_out[K]. Six scan inputs stand at the south end
+# of the west edge beside the south band's flops, and four scan outputs in
+# the control channel beside the slices, so this order keeps the hops short.
+# With the slices first, the hops from the pins to slices 2 to 5 and back
+# missed the flow's setup by up to 247 ps.
+#
+# Every chain holds the same number of flops. The hclk flops start the
+# chain whose scan input is nearest to them, ahead of its clk flops, so that
+# no chain passes from hclk into a slice and none leaves hclk for a scan
+# output, which sign-off's crossing check reads as a crossing to clk in func
+# and mbist. That chain's own segment is shorter by as many clk flops.
 proc nearest_first {flops x y} {
   set ordered {}
   while {[llength $flops]} {
@@ -110,70 +202,122 @@ proc nearest_first {flops x y} {
   return $ordered
 }
 
-# Domains cut into parts of equal flop count along one axis
-proc cut_by_count {centres axis parts} {
-  set total 0
-  foreach centre $centres {
-    incr total [lindex $centre 3]
+set fabric_centre [centroid $fabric]
+set fabric_chain 0
+for {set k 1} {$k < $chains} {incr k} {
+  if {[distance [port_centre "scan_in\[$k\]"] $fabric_centre] < [distance [port_centre "scan_in\[$fabric_chain\]"] $fabric_centre]} {
+    set fabric_chain $k
   }
-  set share  [expr {$total / double($parts)}]
-  set cut    [dict create]
-  for {set part 0} {$part < $parts} {incr part} {
-    dict set cut $part {}
-  }
-  set counted 0
-  foreach centre [lsort -integer -index $axis $centres] {
-    set size [lindex $centre 3]
-    dict lappend cut [expr {min($parts - 1, int(($counted + $size / 2.0) / $share))}] $centre
-    incr counted $size
-  }
-  return $cut
 }
+set head       [nearest_first $fabric {*}[port_centre "scan_in\[$fabric_chain\]"]]
 
-set rows       [cut_by_count $centres 2 4]
-set segments   [dict create]
-dict for {band members} $rows {
-  set row   [expr {3 - $band}]
-  set sides [cut_by_count $members 1 2]
-  dict set segments [expr {2 * $row}]     [dict get $sides 0]
-  dict set segments [expr {2 * $row + 1}] [dict get $sides 1]
-}
-
-# Each segment starts at the clk domain nearest its scan input on the west
-# edge, since the scan inputs are timed against clk, and ends near the
-# slice's scan_in[0] pin.
-set order      {}
 for {set k 0} {$k < $chains} {incr k} {
-  set in_term  [$block findBTerm "scan_in\[$k\]"]
-  set in_box   [$in_term getBBox]
-  set x        [$in_box xMin]
-  set y        [$in_box yMin]
-  set remaining [dict get $segments $k]
-  set sequence {}
-  while {[llength $remaining]} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach centre $remaining {
-      set distance [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 2] - $y)}]
-      if {![llength $sequence] && [lindex $centre 0] in $fabric_nets} {
-        set distance [expr {$distance + 1e9}]
-      }
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set centre    [lindex $remaining $best]
-    set remaining [lreplace $remaining $best $best]
-    set walked    [nearest_first [dict get $domains [lindex $centre 0]] $x $y]
-    lassign [lindex $walked end] inst x y
-    foreach flop $walked {
-      lappend sequence [list [lindex $flop 0] [lindex $centre 0]]
+  set entry($k) [port_centre "scan_in\[$k\]"]
+  set exit($k)  [term_centre [$slice($k) findITerm "scan_in\[0\]"]]
+}
+set entry($fabric_chain) [lrange [lindex $head end] 1 2]
+
+# Segments are given to chains so that the sum of the distances from each
+# chain's entry point to its segment's centre and on to its slice is least,
+# tried over every assignment.
+set sizes      {}
+for {set k 0} {$k < $chains} {incr k} {
+  lappend sizes [expr {($clk_count * ($k + 1)) / $chains - ($clk_count * $k) / $chains}]
+}
+set parts      [cut_serpentine $serpentine $sizes]
+set costs      [dict create]
+for {set part 0} {$part < $chains} {incr part} {
+  set centre [centroid [lindex $parts $part]]
+  for {set k 0} {$k < $chains} {incr k} {
+    dict set costs $part,$k [expr {[distance $entry($k) $centre] + [distance $centre $exit($k)]}]
+  }
+}
+
+proc search_assignment {chain assigned total} {
+  global costs chains best_total best_assignment
+  if {$best_total >= 0 && $total >= $best_total} {
+    return
+  }
+  if {$chain == $chains} {
+    set best_total $total
+    set best_assignment $assigned
+    return
+  }
+  for {set part 0} {$part < $chains} {incr part} {
+    if {$part ni $assigned} {
+      search_assignment [expr {$chain + 1}] [concat $assigned $part] [expr {$total + [dict get $costs $part,$chain]}]
     }
   }
-  lappend order $sequence
+}
+set best_total -1
+set best_assignment {}
+search_assignment 0 {} 0
+
+# The same cut again, with the hclk chain's segment shorter
+set sizes      {}
+for {set part 0} {$part < $chains} {incr part} {
+  set k [lsearch $best_assignment $part]
+  set size [expr {($flop_count * ($k + 1)) / $chains - ($flop_count * $k) / $chains}]
+  if {$k == $fabric_chain} {
+    set size [expr {$size - [llength $fabric]}]
+  }
+  lappend sizes $size
+}
+set parts      [cut_serpentine $serpentine $sizes]
+
+# A synchronizer's first stage may feed only the scan input of a flop of its
+# own domain, which scan_en closes outside shift. Where it would end a run of
+# its domain, before a lockup latch, a slice or a port, it trades places
+# with the flop before it.
+proc keep_synchronizers_inside {sequence} {
+  for {set index 0} {$index < [llength $sequence]} {incr index} {
+    set flop [lindex $sequence $index]
+    if {![string match *sync.first_reg [[lindex $flop 0] getName]]} {
+      continue
+    }
+    set next [lindex $sequence [expr {$index + 1}]]
+    if {$next ne "" && [lindex $next 3] eq [lindex $flop 3]} {
+      continue
+    }
+    set before [lindex $sequence [expr {$index - 1}]]
+    if {$index == 0 || [lindex $before 3] ne [lindex $flop 3]} {
+      error "[[lindex $flop 0] getName] stands alone in a run of its domain"
+    }
+    set sequence [lreplace $sequence [expr {$index - 1}] $index $flop $before]
+  }
+  return $sequence
+}
+
+# A segment runs its units in serpentine order, forwards or backwards,
+# whichever leaves the shorter way from the entry point and to the slice.
+# Within a unit each next flop is the nearest one left.
+for {set k 0} {$k < $chains} {incr k} {
+  set flops    [lindex $parts [lindex $best_assignment $k]]
+  set groups   {}
+  set current  -1
+  foreach flop $flops {
+    if {[lindex $flop 4] != $current} {
+      lappend groups {}
+      set current [lindex $flop 4]
+    }
+    lset groups end [concat [lindex $groups end] [list $flop]]
+  }
+  set forward  [expr {[distance $entry($k) [centroid [lindex $groups 0]]] + [distance [centroid [lindex $groups end]] $exit($k)]}]
+  set backward [expr {[distance $entry($k) [centroid [lindex $groups end]]] + [distance [centroid [lindex $groups 0]] $exit($k)]}]
+  if {$backward < $forward} {
+    set groups [lreverse $groups]
+  }
+  lassign $entry($k) x y
+  set sequence {}
+  if {$k == $fabric_chain} {
+    set sequence $head
+  }
+  foreach group $groups {
+    set walked [nearest_first $group $x $y]
+    lassign [lindex $walked end] inst x y
+    set sequence [concat $sequence $walked]
+  }
+  set segment($k) [keep_synchronizers_inside $sequence]
 }
 
 # ----------------------------------------------------------------------------
@@ -248,14 +392,14 @@ proc reconnect {iterm net} {
 for {set k 0} {$k < $chains} {incr k} {
   set net      [input_net "scan_in\[$k\]"]
   set previous ""
-  foreach link [lindex $order $k] {
-    lassign $link inst domain
-    if {$previous ne "" && $domain ne [lindex $previous 1]} {
+  foreach flop $segment($k) {
+    set inst   [lindex $flop 0]
+    if {$previous ne "" && [lindex $flop 3] ne [lindex $previous 3]} {
       set net [lockup_latch $net [lindex $previous 0]]
     }
     reconnect [$inst findITerm SI] $net
     set net      [[$inst findITerm QN] getNet]
-    set previous $link
+    set previous $flop
   }
 
   # Through the slice's four chains
@@ -290,6 +434,7 @@ for {set k 0} {$k < $chains} {incr k} {
   [$port_buffer findITerm Y] connect $out_net
 }
 puts "Lockup latches: $latches"
+puts "Segments of [join $sizes /] clk flops in serpentine order, [llength $fabric] hclk flops ahead of chain $fabric_chain"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
