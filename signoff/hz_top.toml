@@ -130,17 +130,6 @@ scheme = "qualified"
 from   = ["response_rdata[*]_reg", "response_error_reg"]
 reason = "the read data and response hold still while the acknowledge is up, and hclk samples them only once the synchronized acknowledge is seen"
 
-# Scan chain 2 leaves the hclk reset synchronizer for slice 2 through a
-# lockup latch on hclk. The slice's scan input reaches only its first
-# flop's scan mux, which scan_en holds closed in func and mbist, but the
-# mux lies inside the slice's timing view.
-[[crossing]]
-scheme = "other"
-from   = ["scan_lockup_u_reset_sync_hclk_synchronized_n_reg"]
-to     = ["u_slice_2.scan_in"]
-modes  = ["func", "mbist"]
-reason = "a scan hop into slice 2's chain, closed by scan_en in these modes; shift bounds it by one shift cycle"
-
 # Lockup latches
 [[allow]]
 what   = "latch"
