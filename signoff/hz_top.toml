@@ -73,11 +73,15 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The RTL ties the slices' scan inputs low and the stitch drives them from
+# the chains, so the comparison holds them low as well. A slice reads them
+# only behind scan muxes that scan_en closes, which the slice's own
+# equivalence check proves with them free.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains to the scan ports after placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains to the scan ports and the slices' scan inputs after placement"
 
 # ----------------------------------------------------------------------------
 # Crossings
