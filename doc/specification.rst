@@ -614,21 +614,51 @@ shift      100 MHz     100 MHz     1            1              0
 mbist      1.1 GHz     400 MHz     0            0              1
 =========  ==========  ==========  ===========  =============  ==============
 
-In ``func`` mode the unit works as described above. In ``shift`` mode the
-scan chains shift. The slice has four chains, and top chain K runs
-through the top's own segment K and then through slice K's four chains,
-so the unit has eight. A chain that mixes ``clk`` and ``hclk`` flops has
-a lockup latch between them, and no chain ends on the first stage of a
-synchronizer. While ``test_mode`` is 1 the slice holds the macros' read
-and write enables low unless ``bist_enable`` is 1, so scan test never
-writes the table. In ``mbist`` mode the BIST runs after the clear after
-reset and no raster port accepts a fragment. Since the BIST leaves its
-own patterns in the macros, a change back to ``func`` happens under
-reset, and the clear after that reset restores every entry.
+In ``func`` mode the unit works as described above. In ``shift`` mode
+the eight scan chains of the next section shift. While ``test_mode`` is
+1 the slice holds the macros' read and write enables low unless
+``bist_enable`` is 1, so scan test never writes the table. In ``mbist``
+mode the BIST runs after the clear after reset and no raster port
+accepts a fragment. Since the BIST leaves its own patterns in the
+macros, a change back to ``func`` happens under reset, and the clear
+after that reset restores every entry.
 
 The flow's own constraints leave ``scan_en`` free, so that the shift
 paths behind the clock gates are seen and get hold repair, and the
 sign-off modes hold it by case analysis (design review, finding R11).
+
+Scan chains
+-----------
+
+The slice has four chains of 1,161 flops each. Top chain K enters at
+``scan_in[K]``, runs through the top's own segment K and then through
+slice K's four chains in turn, from the slice's ``scan_in[0]`` to its
+``scan_out[3]``, and leaves at ``scan_out[K]``. Every top segment holds
+the same number of flops, so all eight chains have the lengths of the
+next table, as the scan stage gave them on the placed top of the fourth
+routing pass (run record Balanced top scan chains).
+
+=========  ==============  ==============  ==============  ==========
+Chain      Top, ``hclk``   Top, ``clk``    Slice K         Total
+=========  ==============  ==============  ==============  ==========
+0 to 6     0               1,843           4,644           6,487
+7          61              1,782           4,644           6,487
+=========  ==============  ==============  ==============  ==========
+
+One load or unload therefore takes 6,487 shift cycles, 64.9 us at
+100 MHz. Every scan flop has only an inverted output, so each chain
+returns the shifted pattern inverted. The ``hclk`` flops start chain 7,
+whose scan input is nearest to them, so no chain passes from ``hclk``
+into a slice or from ``hclk`` to a scan output.
+
+The top orders its flops by place, one gating domain at a time, and a
+chain may share a gating domain with another. A lockup latch on the
+launching clock stands wherever a chain passes from one gating domain or
+clock to the next, but not at the hop from a segment into its slice,
+whose registers are clocked before the top's. A synchronizer's first
+stage is never the last flop of its domain in a chain, so its output
+reaches only a scan input of its own domain. In ``func`` and ``mbist``
+the slices' scan inputs are unused, and the RTL ties them low.
 
 Floorplan
 =========
