@@ -505,7 +505,19 @@ measures them. Area is the standard cell area after that stage.
      - allowed
      - 47,163 running total
      - not measured
+   * - Top scan chains balanced, scan stage only
+       (`Balanced top scan chains`_)
+     - hz_top
+     - aab2066
+     - scan
+     - -76.4
+     - -143.7
+     - not run
+     - not run
+     - not run
+     - 9,647
 
+.. _Balanced top scan chains: top_scan_balance.rst
 .. _Top ECO with the routed wires kept: top_eco_kept_wires.rst
 .. _Top mutant survivors and the bench: bench_top_survivors.rst
 .. _Slice mutant survivors and the bench: bench_slice_survivors.rst
