@@ -175,11 +175,15 @@ proc centroid {flops} {
 # With the slices first, the hops from the pins to slices 2 to 5 and back
 # missed the flow's setup by up to 247 ps.
 #
-# Every chain holds the same number of flops. The hclk flops start the
-# chain whose scan input is nearest to them, ahead of its clk flops, so that
-# no chain passes from hclk into a slice and none leaves hclk for a scan
-# output, which sign-off's crossing check reads as a crossing to clk in func
-# and mbist. That chain's own segment is shorter by as many clk flops.
+# Every chain holds the same number of flops. The hclk flops stand in the
+# chain whose scan input is nearest to them, after the first gating domain
+# of its segment, so that they take the chain from clk flops and hand it to
+# clk flops. An hclk flop before a slice or a scan output is a crossing to
+# clk for sign-off in func and mbist, since neither has a scan mux that
+# scan_en closes. One behind a scan input missed the flow's setup by
+# 156.8 ps after the tree, since the port's input delay counts the clk
+# tree's latency and the bound from clk to hclk does not. That chain's own
+# segment is shorter by as many clk flops.
 proc nearest_first {flops x y} {
   set ordered {}
   while {[llength $flops]} {
@@ -209,13 +213,11 @@ for {set k 1} {$k < $chains} {incr k} {
     set fabric_chain $k
   }
 }
-set head       [nearest_first $fabric {*}[port_centre "scan_in\[$fabric_chain\]"]]
 
 for {set k 0} {$k < $chains} {incr k} {
   set entry($k) [port_centre "scan_in\[$k\]"]
   set exit($k)  [term_centre [$slice($k) findITerm "scan_in\[0\]"]]
 }
-set entry($fabric_chain) [lrange [lindex $head end] 1 2]
 
 # Segments are given to chains so that the sum of the distances from each
 # chain's entry point to its segment's centre and on to its slice is least,
@@ -280,8 +282,9 @@ proc keep_synchronizers_inside {sequence} {
       continue
     }
     set before [lindex $sequence [expr {$index - 1}]]
-    if {$index == 0 || [lindex $before 3] ne [lindex $flop 3]} {
-      error "[[lindex $flop 0] getName] stands alone in a run of its domain"
+    if {$index == 0 || [lindex $before 3] ne [lindex $flop 3]
+        || [string match *sync.first_reg [[lindex $before 0] getName]]} {
+      error "[[lindex $flop 0] getName] ends a run of its domain with no flop to trade places with"
     }
     set sequence [lreplace $sequence [expr {$index - 1}] $index $flop $before]
   }
@@ -309,12 +312,14 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   lassign $entry($k) x y
   set sequence {}
-  if {$k == $fabric_chain} {
-    set sequence $head
-  }
   foreach group $groups {
     set walked [nearest_first $group $x $y]
     lassign [lindex $walked end] inst x y
+    if {$k == $fabric_chain && ![llength $sequence]} {
+      set head [nearest_first $fabric $x $y]
+      lassign [lindex $head end] inst x y
+      set walked [concat $walked $head]
+    }
     set sequence [concat $sequence $walked]
   }
   set segment($k) [keep_synchronizers_inside $sequence]
@@ -434,7 +439,7 @@ for {set k 0} {$k < $chains} {incr k} {
   [$port_buffer findITerm Y] connect $out_net
 }
 puts "Lockup latches: $latches"
-puts "Segments of [join $sizes /] clk flops in serpentine order, [llength $fabric] hclk flops ahead of chain $fabric_chain"
+puts "Segments of [join $sizes /] clk flops in serpentine order, [llength $fabric] hclk flops in chain $fabric_chain"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
