@@ -647,9 +647,11 @@ Chain      Top, ``hclk``   Top, ``clk``    Slice K         Total
 
 One load or unload therefore takes 6,487 shift cycles, 64.9 us at
 100 MHz. Every scan flop has only an inverted output, so each chain
-returns the shifted pattern inverted. The ``hclk`` flops start chain 7,
-whose scan input is nearest to them, so no chain passes from ``hclk``
-into a slice or from ``hclk`` to a scan output.
+returns the shifted pattern inverted. The 61 ``hclk`` flops stand in
+chain 7, whose scan input is nearest to them, after the first gating
+domain of its segment, so they take the chain from ``clk`` flops and
+hand it back to ``clk`` flops. No chain passes from ``hclk`` into a
+slice or to a scan output, and no scan input feeds an ``hclk`` flop.
 
 The top orders its flops by place, one gating domain at a time, and a
 chain may share a gating domain with another. A lockup latch on the

@@ -505,17 +505,17 @@ measures them. Area is the standard cell area after that stage.
      - allowed
      - 47,163 running total
      - not measured
-   * - Top scan chains balanced, scan stage only
+   * - Top scan chains balanced, taken to the clock tree
        (`Balanced top scan chains`_)
      - hz_top
-     - aab2066
-     - scan
-     - -76.4
-     - -143.7
+     - 37ea429
+     - clock tree
+     - -53.4
+     - -53.4
+     - met at FF, 4,706 buffers
      - not run
      - not run
-     - not run
-     - 9,647
+     - 10,432
 
 .. _Balanced top scan chains: top_scan_balance.rst
 .. _Top ECO with the routed wires kept: top_eco_kept_wires.rst

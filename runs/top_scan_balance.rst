@@ -10,11 +10,12 @@ Result
 The top's scan stitch now gives all eight chains 6,487 flops, 1,843 of
 the top's own and the 4,644 of one slice, where the longest chain had
 9,303 and the shortest 5,156. One load of the chains takes 64.9 us at
-the 100 MHz shift clock instead of 93.0 us. The ``hclk`` flops start
-chain 7, so no chain passes from ``hclk`` into a slice, and the crossing
-entry for the hop into slice 2 is gone. Sign-off's ``equiv`` and
-``rtl`` pass on the restitched netlist with the slices' scan inputs
-held low, as its ``[[inserted]]`` entry now says.
+the 100 MHz shift clock instead of 93.0 us. The ``hclk`` flops stand
+inside chain 7 between ``clk`` flops, so no chain passes from ``hclk``
+into a slice, and the crossing entry for the hop into slice 2 is gone.
+Sign-off's ``equiv`` and ``rtl`` pass on the restitched netlist with
+the slices' scan inputs held low, as its ``[[inserted]]`` entry now
+says. The stitch was taken through the clock tree stage and no further.
 
 Runs
 ====
@@ -24,7 +25,7 @@ macro runs it (``LEVEL=hz_top``, ``SDC=sdc/hz_top.flow.sdc``,
 ``CORNERS=ss``, ``THREADS=2``), on a copy of the placed top of the main
 build with the final slice views of that build. The script before the
 change gave the main build's own chain report again, which stands as
-the before column. The after column is the stitch of commit aab2066.
+the before column. The after column is the stitch of commit 37ea429.
 
 ===============  ====================  ====================  =============  =============
 Chain            Top flops             Chain flops           Latches        Length (um)
@@ -36,16 +37,32 @@ Chain            Top flops             Chain flops           Latches        Leng
 4                1,792 / 1,843         6,436 / 6,487         13 / 11        5,611 / 5,233
 5                1,920 / 1,843         6,564 / 6,487         14 / 11        6,211 / 5,326
 6                1,849 / 1,843         6,493 / 6,487         12 / 12        4,241 / 3,685
-7                1,792 / 1,843         6,436 / 6,487         13 / 14        4,616 / 6,012
-All              14,744 / 14,744       51,896 / 51,896       74 / 87        37,126 / 38,028
+7                1,792 / 1,843         6,436 / 6,487         13 / 14        4,616 / 6,324
+All              14,744 / 14,744       51,896 / 51,896       74 / 87        37,126 / 38,341
 ===============  ====================  ====================  =============  =============
 
 Each pair gives before and after. Length is the report's pin-to-pin
-distance along the top's part of the chain. The stage's repair added 48
-buffers and resized 15 cells (42 and 14 before), the standard cell area
-went from 9,642.5 to 9,646.8 um2, and setup at SS with ideal clocks
+distance along the top's part of the chain. The stage's repair added 51
+buffers and resized 16 cells (42 and 14 before), the standard cell area
+went from 9,642.5 to 9,647.7 um2, and setup at SS with ideal clocks
 stayed at -76.4 ps (TNS -143.7 ps), on the hop from slice 5's
 ``scan_out[3]`` to ``scan_out[5]`` as before.
+
+The clock tree stage (``flow/cts_top.tcl``, ``CORNERS="ss ff"``,
+``THREADS=2``) then ran on the restitched database. Its summary against
+the main build's tree stage on the earlier stitch follows.
+
+=================================  ==============  ==============
+Figure                             Before          After
+=================================  ==============  ==============
+Hold at FF before repair           -56.9 ps        -59.2 ps
+Hold buffers                       4,579           4,706
+Setup WNS at SS after repair       -56.7 ps        -53.4 ps
+Port registers from the mean       19.7 ps         19.8 ps
+hclk register spread, SS           74.2 ps         103.4 ps
+=================================  ==============  ==============
+
+The one setup miss is ``scan_out[5]`` on the hop from slice 5 in both.
 
 Cause
 =====
@@ -70,20 +87,28 @@ lockup latch stands at every change of domain, as before. A
 synchronizer's first stage that would end a run of its domain trades
 places with the flop before it.
 
-The 61 ``hclk`` flops first stood at the end of chain 2, after its
-slice, as the end of a chain at ``scan_out[2]``. Sign-off's crossing
-check then found the last of them, ``u_ahb_slave.size_word_reg``, to
-``scan_out[2]`` as a crossing from ``hclk`` to ``clk`` in func and
-mbist, since the scan outputs are timed against ``clk`` there and have
-no scan mux to close. At the head of chain 7, behind ``scan_in[7]``, the
-``hclk`` flops feed only scan inputs that ``scan_en`` closes, and the
-check passes with no entry for them.
+The 61 ``hclk`` flops went through three places.
+
+* At the end of chain 2, after its slice, the last of them drove
+  ``scan_out[2]``. Sign-off's crossing check found
+  ``u_ahb_slave.size_word_reg`` to ``scan_out[2]`` as a crossing from
+  ``hclk`` to ``clk`` in func and mbist, since the scan outputs are
+  timed against ``clk`` there and have no scan mux to close.
+* At the head of chain 7, behind ``scan_in[7]``, the crossing check
+  passed, but after the tree ``scan_in[7]`` to
+  ``request_address[11]_reg`` missed the flow's setup by 156.8 ps. The
+  port's input delay counts the ``clk`` tree's 567 ps of latency, while
+  the 909 ps bound from ``clk`` to ``hclk`` ignores latency.
+* After the first gating domain of chain 7's segment (47 flops), the
+  ``hclk`` flops take the chain from ``clk`` flops and hand it back to
+  ``clk`` flops through lockup latches. Both checks pass.
 
 The order stays segment first and then slice. With the slices first,
-the stage missed setup by up to 247.5 ps (TNS -814.3 ps), on the hops
-from ``scan_in[3]`` to slice 3 (-161.2 ps) and from the segments to
-``scan_out[3]`` to ``scan_out[5]``, since six scan inputs stand at the
-south end of the west edge and four scan outputs in the control channel.
+the scan stage missed setup by up to 247.5 ps (TNS -814.3 ps), on the
+hops from ``scan_in[3]`` to slice 3 (-161.2 ps) and from the segments
+to ``scan_out[3]`` to ``scan_out[5]``, since six scan inputs stand at
+the south end of the west edge and four scan outputs in the control
+channel.
 
 Slice scan inputs
 =================
@@ -128,20 +153,24 @@ wrote from the named scan-stage database, with the stage's
 ``reports/scan_order.txt`` and the final slice netlist, and gave
 ``SCAN PASS: 8 chains`` (6,487 flops each, inverted, 32,820 bits
 compared and 15 flops probed per chain). An inverter planted by
-``tests/scan/plant_fault.py`` before the scan input of chain 2's 922nd
+``tests/scan/plant_fault.py`` before the scan input of chain 7's 922nd
 top flop turned that chain's polarity, and the same target with
-``EXPECT_FAIL_CHAIN=2`` gave ``FAULT SEEN: chain 2 fails, the other 7
+``EXPECT_FAIL_CHAIN=7`` gave ``FAULT SEEN: chain 7 fails, the other 7
 chains pass``.
 
 Open
 ====
 
-* Only the scan stage ran. The clock tree, routing and sign-off of a
-  restitched top have not run, so hold on the new hops, the tree's hold
-  buffers and the routed figures are unknown.
+* Routing, the ECO and sign-off of a restitched top have not run, so
+  routed hold on the new hops and the routed figures are unknown. The
+  tree stage added 127 hold buffers more than on the earlier stitch, not
+  traced to their hops.
+* The ``hclk`` registers spread 103.4 ps at SS after the tree, against
+  74.2 ps on the earlier stitch, which is not traced to its sinks.
 * Chain 0's segment lies in the south band and feeds slice 0 at the
-  north end, a hop of about 400 um that the stage repaired to +112.8 ps
-  of setup. Only one of the eight stretches lies in the north band.
+  north end, a hop of about 400 um that the scan stage repaired to
+  +112.8 ps of setup. Only one of the eight stretches lies in the north
+  band.
 * The global routing stage still runs its swap of segment ends on a
   synchronizer, whose comment names chain 2. On this stitch it finds
   none.
