@@ -204,8 +204,7 @@ Test
 The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``,
 which shift at 100 MHz on both clocks with ``scan_en`` and
 ``test_mode`` at 1. Chain K runs through a segment of the top and then
-through the four chains of slice K. Each chain holds 6,487 flops and
-returns the shifted pattern inverted. With ``mbist_mode`` at 1 the block
+through the four chains of slice K. With ``mbist_mode`` at 1 the block
 runs March C- on its 32 macros after the table clear that follows a
 reset, and reports ``mbist_done`` and ``mbist_fail``. No fragment port
 accepts a transfer in that mode.
