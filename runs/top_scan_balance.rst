@@ -127,7 +127,8 @@ on a scan enable buffer named like its net. The names were set by a
 copy of that part of ``flow/final.tcl`` outside the repository, and a
 scratch configuration outside the repository named that database as
 ``files.odb`` with the committed settings. ``signoff run --only
-crossings,equiv,rtl,structure`` then gave the next results.
+crossings,equiv,rtl,structure`` and then ``--only gatesim`` gave the
+next results.
 
 ===========  ===================================  =======================
 Check        Before                               After
@@ -139,6 +140,9 @@ crossings    chain 2 ends on the synchronizer's   12 of 12 items, with
              first stage, 4 items fail            no scan entry
 structure    not run                              7 of 7 items,
                                                   87 latches listed
+gatesim      not run                              24 of 24 items, every
+                                                  bench run on both
+                                                  netlists
 ===========  ===================================  =======================
 
 The before column is the same check on the scan stage of the unchanged
