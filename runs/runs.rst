@@ -505,6 +505,18 @@ measures them. Area is the standard cell area after that stage.
      - allowed
      - 47,163 running total
      - not measured
+   * - Top scan chains balanced, taken to the clock tree
+       (`Balanced top scan chains`_)
+     - hz_top
+     - 37ea429
+     - clock tree
+     - -53.4
+     - -53.4
+     - met at FF, 4,706 buffers
+     - not run
+     - not run
+     - 10,432
+
 
    * - Table write latency and BIST faults in the bench
        (`Table write latency and memory BIST faults in the bench`_)
@@ -519,6 +531,7 @@ measures them. Area is the standard cell area after that stage.
      - n/a
 
 .. _Table write latency and memory BIST faults in the bench: bench_table_write_bist.rst
+.. _Balanced top scan chains: top_scan_balance.rst
 .. _Top ECO with the routed wires kept: top_eco_kept_wires.rst
 .. _Top mutant survivors and the bench: bench_top_survivors.rst
 .. _Slice mutant survivors and the bench: bench_slice_survivors.rst

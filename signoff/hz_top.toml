@@ -73,11 +73,15 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The RTL ties the slices' scan inputs low and the stitch drives them from
+# the chains, so the comparison holds them low as well. A slice reads them
+# only behind scan muxes that scan_en closes, which the slice's own
+# equivalence check proves with them free.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains to the scan ports after placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains to the scan ports and the slices' scan inputs after placement"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -129,17 +133,6 @@ reason = "the address, direction and write data hold still while the request is 
 scheme = "qualified"
 from   = ["response_rdata[*]_reg", "response_error_reg"]
 reason = "the read data and response hold still while the acknowledge is up, and hclk samples them only once the synchronized acknowledge is seen"
-
-# Scan chain 2 leaves the hclk reset synchronizer for slice 2 through a
-# lockup latch on hclk. The slice's scan input reaches only its first
-# flop's scan mux, which scan_en holds closed in func and mbist, but the
-# mux lies inside the slice's timing view.
-[[crossing]]
-scheme = "other"
-from   = ["scan_lockup_u_reset_sync_hclk_synchronized_n_reg"]
-to     = ["u_slice_2.scan_in"]
-modes  = ["func", "mbist"]
-reason = "a scan hop into slice 2's chain, closed by scan_en in these modes; shift bounds it by one shift cycle"
 
 # Lockup latches
 [[allow]]
