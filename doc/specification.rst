@@ -120,9 +120,11 @@ stages in the next table.
      - Write into the macro, output queue entry, scoreboard release of a
        culled fragment.
 
-Without contention a fragment spends one cycle in each stage, so the
-table write comes five cycles after the slice port, within the limit of
-six. The read-modify-write loop from the macro's read data through the
+Without contention a fragment spends two cycles in S0, one in the port
+register and one in the input FIFO, and one cycle in each later stage.
+Its table write therefore lands at the sixth rising edge after the edge
+at which the port register takes it, which meets the limit of six
+cycles. The read-modify-write loop from the macro's read data through the
 forwarding, test and update back to the write register is the slice's
 critical loop, and it sits beside the macros.
 
@@ -408,7 +410,10 @@ ready comes straight from a register. The crossbar decodes the slice of
 each entry and grants by age as described in the previous section. Each
 slice has its own 130-bit path down the spine, with register stages as
 placed in the floorplan, and a credit counter in the top for the slice's
-input FIFO.
+input FIFO. Without contention a fragment transferred on a raster port is
+granted in the next cycle, so the slice's port register takes it R + 1
+rising edges after its transfer, with R the stages on the slice's input
+path (one in rows 0 and 1, two in rows 2 and 3).
 
 The top's in-credit counters reset to 0. Each slice sends eight
 ``in_credit`` pulses once its clear after reset has ended, and one pulse
@@ -614,21 +619,53 @@ shift      100 MHz     100 MHz     1            1              0
 mbist      1.1 GHz     400 MHz     0            0              1
 =========  ==========  ==========  ===========  =============  ==============
 
-In ``func`` mode the unit works as described above. In ``shift`` mode the
-scan chains shift. The slice has four chains, and top chain K runs
-through the top's own segment K and then through slice K's four chains,
-so the unit has eight. A chain that mixes ``clk`` and ``hclk`` flops has
-a lockup latch between them, and no chain ends on the first stage of a
-synchronizer. While ``test_mode`` is 1 the slice holds the macros' read
-and write enables low unless ``bist_enable`` is 1, so scan test never
-writes the table. In ``mbist`` mode the BIST runs after the clear after
-reset and no raster port accepts a fragment. Since the BIST leaves its
-own patterns in the macros, a change back to ``func`` happens under
-reset, and the clear after that reset restores every entry.
+In ``func`` mode the unit works as described above. In ``shift`` mode
+the eight scan chains of the next section shift. While ``test_mode`` is
+1 the slice holds the macros' read and write enables low unless
+``bist_enable`` is 1, so scan test never writes the table. In ``mbist``
+mode the BIST runs after the clear after reset and no raster port
+accepts a fragment. Since the BIST leaves its own patterns in the
+macros, a change back to ``func`` happens under reset, and the clear
+after that reset restores every entry.
 
 The flow's own constraints leave ``scan_en`` free, so that the shift
 paths behind the clock gates are seen and get hold repair, and the
 sign-off modes hold it by case analysis (design review, finding R11).
+
+Scan chains
+-----------
+
+The slice has four chains of 1,161 flops each. Top chain K enters at
+``scan_in[K]``, runs through the top's own segment K and then through
+slice K's four chains in turn, from the slice's ``scan_in[0]`` to its
+``scan_out[3]``, and leaves at ``scan_out[K]``. Every top segment holds
+the same number of flops, so all eight chains have the lengths of the
+next table, as the scan stage gave them on the placed top of the fourth
+routing pass (run record Balanced top scan chains).
+
+=========  ==============  ==============  ==============  ==========
+Chain      Top, ``hclk``   Top, ``clk``    Slice K         Total
+=========  ==============  ==============  ==============  ==========
+0 to 6     0               1,843           4,644           6,487
+7          61              1,782           4,644           6,487
+=========  ==============  ==============  ==============  ==========
+
+One load or unload therefore takes 6,487 shift cycles, 64.9 us at
+100 MHz. Every scan flop has only an inverted output, so each chain
+returns the shifted pattern inverted. The 61 ``hclk`` flops stand in
+chain 7, whose scan input is nearest to them, after the first gating
+domain of its segment, so they take the chain from ``clk`` flops and
+hand it back to ``clk`` flops. No chain passes from ``hclk`` into a
+slice or to a scan output, and no scan input feeds an ``hclk`` flop.
+
+The top orders its flops by place, one gating domain at a time, and a
+chain may share a gating domain with another. A lockup latch on the
+launching clock stands wherever a chain passes from one gating domain or
+clock to the next, but not at the hop from a segment into its slice,
+whose registers are clocked before the top's. A synchronizer's first
+stage is never the last flop of its domain in a chain, so its output
+reaches only a scan input of its own domain. In ``func`` and ``mbist``
+the slices' scan inputs are unused, and the RTL ties them low.
 
 Floorplan
 =========
@@ -879,20 +916,22 @@ and 0.129 mW of leakage. The next table derives its power at 1.1 GHz.
        over its four macros, so each macro clock pulses 0.125 times per
        cycle. 2 pins x 0.125 x 2 edges x 1.345 pJ x 1.1 GHz = 0.74 mW,
        plus 0.13 mW leakage, 0.87 mW
+   * - Sustained run, Liberty figure
+     - 0.617 to 0.636 mW, 0.617 mW for ``g_table[0]``
    * - Addition to reach 3 mW
-     - ``power.macro_mw`` = 3 - 0.87 = 2.13 mW
+     - ``power.macro_mw`` = 3 - 0.617 = 2.383 mW
 
 Free-running clocks would put about 100 mW more than the requirements'
 3 mW per macro into the IR check (design review, finding R6), which is
-why each macro clock is gated by its enable. The pin energy adds at
-most about 0.3 mW to the Liberty figure, depending on how often the
-common write data toggles, so with 2.13 mW every macro counts at least
-3 mW. The figures are plan estimates. Once the sustained run has given
-its power, ``power.macro_mw`` is set to 3 mW less the smallest
-per-macro figure of that run.
+why each macro clock is gated by its enable. The plan's estimate of
+0.87 mW gave an addition of 2.13 mW. The slice's sign-off run of the
+sustained workload (run record Make signoff from a clean checkout) gave
+each macro 0.617 to 0.636 mW of its own, with the macro clocks gated,
+so ``power.macro_mw`` is 3 mW less the smallest of them, and every
+macro counts at least 3 mW.
 
-IR-drop budget
---------------
+Power grid and IR drop
+----------------------
 
 The requirement of 3% at 1.25 times peak power is 3 / 1.25 = 2.4% at the
 sustained run's own power, which is the power that the IR check uses.
@@ -900,18 +939,417 @@ The drops inside the slice and from the bumps to the slice pins add, so
 the 2.4% is split between the levels as in the next table, at the
 typical supply of 0.7 V.
 
-===================================  ==========  ==========
-Level                                Share       At 0.7 V
-===================================  ==========  ==========
-Slice, from its M6 pins to cells     0.6%        4.2 mV
-Top, from the bumps to slice pins    1.8%        12.6 mV
-Total                                2.4%        16.8 mV
-===================================  ==========  ==========
+===================================  ==========  ==========  ==============
+Level                                Share       At 0.7 V    At 1.25 times
+===================================  ==========  ==========  ==============
+Slice, from its M6 pins to cells     0.6%        4.2 mV      0.75%
+Top, from the bumps to slice pins    1.8%        12.6 mV     2.25%
+Total                                2.4%        16.8 mV     3.0%
+===================================  ==========  ==========  ==============
 
-The slice grid has M1 and M2 rails and M5 and M6 straps, with its power
-pins on M6. The top has M7 straps over the slices and the spine, and an
-M8 and M9 mesh fed from a bump array of 50 um pitch for each rail. The
-32 macros count 96 mW of the total.
+Load
+~~~~
+
+Both grids are sized for the power of the sustained run at the typical
+corner, as the sign-off runs measured it on the routed levels, listed in
+the next table. The figures are those of ``make signoff`` in a clean
+checkout of commit 1c358db, the same as those of the separate runs of
+commits 0e47454 (slice) and 6ee0505 (top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Power
+     - Current per rail at 0.7 V
+   * - Slice
+     - 17.6 mW
+     - 25.2 mA
+   * - Slice, four table macros
+     - 11.0 mW
+     - 15.7 mA, 3.9 mA a macro
+   * - Slice, standard cells
+     - 6.6 mW
+     - 9.4 mA, 1.50 uA/um² over the 6,281 um² of rows
+   * - Top, eight slices included
+     - 177.6 mW
+     - 253.8 mA, 5.1 mA for each of the 50 bumps of a rail
+   * - Top, own cells
+     - 36.8 mW
+     - 52.5 mA
+   * - Top, north band
+     - 9.7 mW
+     - 13.9 mA, 3.8 uA/um² over the north region of 3,643 um²
+
+Each slice averages 2.44 uA/um² over its bounding box. These runs
+counted each macro at its Liberty power (0.62 to 0.64 mW) plus the plan's
+``power.macro_mw`` of 2.13 mW, 2.75 to 2.77 mW a macro. With the
+addition set from the sustained run, as the section on macro power
+derives it, the slice's power and IR checks (``signoff run --only
+power,ir`` on the slice of the same flow, commit 9d4a195) give 18.62 mW,
+12.04 mW of it in the macros, and the same worst drop of 3.64 mV
+(0.52%), since the worst node lies on the ``VSS`` rail at the notch's
+edge away from the macros. At the top, the slices' own runs then count
+about 8 mW more, and every top drop would rise by at most 4.4%.
+
+The resistances are the kit's figures that sign-off's IR check uses. The
+sheet resistance is 1.268 ohm/sq on M1, 0.832 on M2, 0.487 on M4, 0.463
+on M5, 0.380 on M6 and 0.401 on M7 to M9. A cut has 17.2 ohm on V1 to
+V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, and 6.3 ohm on V8.
+
+Slice grid
+~~~~~~~~~~
+
+``flow/pdn_hz_slice.tcl`` builds the slice grid as the next table gives,
+with positions in um from the slice's lower left corner as drawn. Each
+rail's M6 straps are the slice's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Layer
+     - Width
+     - Pitch per rail
+     - Placement
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on the row edges, one a row edge, ``VDD`` and ``VSS`` in
+       turn
+   * - M5
+     - 0.12 um
+     - 2.16 um
+     - vertical, ``VSS`` at x = 1.620 + 2.16 k and ``VDD`` 0.072 um east
+       of it at x = 1.812 + 2.16 k, 46 each. The 23 of each rail over
+       the spine arm run the full height. The 23 in the lower arm stop
+       at the notch, ``VDD`` at y = 50.51 and ``VSS`` at y = 50.24.
+   * - M6
+     - 0.288 um
+     - 4.32 um
+     - horizontal, ``VSS`` at y = 1.620 + 4.32 k and ``VDD`` 0.096 um
+       north of it at y = 2.004 + 4.32 k, 23 each. The 12 of each rail
+       in the lower arm run the full width and the 11 above it span the
+       spine arm from x = 50.78.
+   * - M4
+     - 0.096 um
+     - 0.768 um
+     - the table macro's own rails, 45 a rail across each macro
+
+The via stacks are listed in the next table. V1 stitches the M1 and M2
+rails along their length, and each other stack stands at every crossing
+of two layers of one rail.
+
+===================  ==========================  ============
+Stack                Cuts                        Resistance
+===================  ==========================  ============
+M1 to M2             one every 36 nm             negligible
+M2 to M5             3 on V2, 2 on V3, 2 on V4   20.2 ohm
+M4 to M5, macros     2 on V4                     5.9 ohm
+M5 to M6             2 of 24 x 288 nm on V5      5.9 ohm
+===================  ==========================  ============
+
+The sizes follow from the slice's current, as the next table derives
+for ``VDD`` at the average density. A rail or strap fed at both ends
+every L um and loaded evenly with i per um drops i r L² / 8 at its
+middle, where r is its resistance per um. Each M5 strap over a macro
+takes a quarter of the macro's current, and each macro is crossed by
+four M5 straps of each rail (three ``VSS`` straps over macro 3) and
+seven M6 straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Step
+     - Current
+     - Resistance
+     - Drop
+   * - Cell rail between M5 straps, 2.16 um
+     - 0.81 uA/um
+     - 27.9 ohm/um
+     - 0.01 mV
+   * - M2 to M5 stack
+     - 1.75 uA
+     - 20.2 ohm
+     - 0.04 mV
+   * - M5 between M6 straps, 4.32 um
+     - 3.24 uA/um
+     - 3.86 ohm/um
+     - 0.03 mV
+   * - M5 to M6 stack
+     - 14 uA
+     - 5.9 ohm
+     - 0.08 mV
+   * - Macro rail to M5, 180 crossings a macro
+     - 22 uA
+     - 5.9 ohm
+     - 0.13 mV
+   * - M5 over a macro between M6 straps
+     - 29 uA/um
+     - 3.86 ohm/um
+     - 0.26 mV
+   * - M5 to M6 stack over a macro
+     - 127 uA
+     - 5.9 ohm
+     - 0.75 mV
+
+The cells need 0.16 mV at the average density, which leaves room for
+clock buffers and dense logic at several times that density. The
+macros need 1.14 mV, most of it in the M5 to M6 cuts over them, so the
+M5 pitch of 2.16 um and the M6 pitch of 4.32 um are set by the macros
+and keep them within about a quarter of the 4.2 mV share.
+
+Top grid
+~~~~~~~~
+
+``flow/pdn_hz_top.tcl`` builds the top grid as the next table gives,
+with positions in um from the top's lower left corner. The top has
+rows, and so M1 and M2 rails, only in the north and south bands, the
+spine and the channels. Each rail's M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Layer
+     - Width
+     - Pitch per rail
+     - Placement
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on the row edges of the bands and channels
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - vertical, ``VSS`` at x = 2.16 + 10.8 k (22) and ``VDD`` at
+       x = 7.56 + 10.8 k (21). The straps cross the slices and join
+       their M6 pins, and stop at the notches' M7 obstructions.
+   * - M8
+     - 1.6 um
+     - 25 um
+     - horizontal, ``VSS`` at y = 5.54 + 25 k and ``VDD`` at
+       y = 18.04 + 25 k, 21 each, across the notches too
+   * - M9
+     - 1.6 um
+     - 25 um
+     - vertical, ``VSS`` at x = 5.0 + 25 k (10) and ``VDD`` at
+       x = 17.5 + 25 k (9), across the notches too
+   * - Bumps
+     - 16 um
+     - 50 um
+     - ``VDD`` on every other ``VDD`` M9 strap, x = 17.5 to 217.5 and
+       y = 25 to 475, 50 bumps. ``VSS`` likewise at x = 5.0 to 205.0
+       and y = 50 to 500, 50 bumps, 25 um north of the ``VDD`` array.
+
+Sign-off feeds each bump at four points 4 um apart along its M9 strap,
+as ``flow/pdn_hz_top.tcl`` writes them to
+``build/hz_top/reports/power_sources.toml`` for the ``[power]`` table of
+``signoff/hz_top.toml``. The via stacks are listed in the next table,
+with the number of crossings of each rail in the make signoff run's
+final DEF.
+
+=======================  ===========================  ==========  =================
+Stack                    Cuts                         Resistance  Crossings
+=======================  ===========================  ==========  =================
+M1 to M2                 one every 36 nm              negligible  along the rails
+M2 to M7                 15 on V2, 10 on V3, 9 on     17.0 ohm    6,483 ``VDD``,
+                         V4, 1 on V5, 8 on V6                     5,936 ``VSS``
+Slice M6 to M7           3 x 7 on V6                  0.39 ohm    152 to 175 a
+                                                                  slice
+M7 to M8                 21 x 7 on V7                 0.056 ohm   369 ``VDD``,
+                                                                  382 ``VSS``
+M8 to M9                 14 x 14 on V8, 0.114 um      0.032 ohm   189 ``VDD``,
+                         apart                                    210 ``VSS``
+=======================  ===========================  ==========  =================
+
+The M8 to M9 cuts are spread to 0.114 um, since the default array
+breaks the cut spacing of the kit's rules on V8, and the slice's M6 to
+M7 cuts to 0.08 um for the same reason on V6. The single V5 cut of the
+M2 to M7 stack is 11.8 ohm of its 17.0 ohm.
+
+The sizes follow from the top's current, as the next table derives for
+``VDD`` at the average density of each part. The M9 estimate takes a
+bumped strap alone, loaded by the 50 um column that it feeds between
+two bumps. The M8 straps spread that load over the straps without
+bumps but do not shorten the path to a bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Step
+     - Current
+     - Resistance
+     - Drop
+   * - M9 between bumps, 50 um
+     - 101.5 uA/um
+     - 0.251 ohm/um
+     - 7.95 mV
+   * - M8 to M7 stack over a slice
+     - 0.66 mA
+     - 0.056 ohm
+     - 0.04 mV
+   * - M7 over a slice between M8 straps, 25 um
+     - 26.4 uA/um
+     - 0.737 ohm/um
+     - 1.52 mV
+   * - M7 to slice M6 stack
+     - 144 to 166 uA
+     - 0.39 ohm
+     - 0.07 mV
+   * - M7 in the north band between M8 straps
+     - 41.1 uA/um
+     - 0.737 ohm/um
+     - 2.37 mV
+   * - Cell rail in the north band between M7 straps, 10.8 um
+     - 2.05 uA/um
+     - 27.9 ohm/um
+     - 0.84 mV
+   * - M2 to M7 stack in the north band
+     - 22 uA
+     - 17.0 ohm
+     - 0.38 mV
+
+The slice pins need about 9.6 mV of the 12.6 mV share, 8 mV of it in
+the mesh. The mesh straps are 1.6 um wide, close to the 2.0 um that the
+kit allows on M8 and M9, so the mesh can only gain by more straps per
+rail or a bump on every strap. The north band needs about 3.6 mV more
+than the mesh, and it stands 11 to 48 um north of the last ``VDD`` bump
+row at y = 475 um, so its current also runs up the ends of the M9
+straps from one side. The estimate thus leaves the top with little
+margin at the slices and none at the north band.
+
+Results
+~~~~~~~
+
+The next table gives the worst static drop per rail. Each level's own
+sign-off run (``signoff run``, check ``ir``) gives its worst cell at the
+workload's power. The top's run sees each slice as one node that draws
+the slice's own power, and the drop at the worst of the eight nodes is
+the top's part of the flat figure. The flat figure (``make ir-summary``,
+``flow/ir_summary.py``) adds the slice's worst cell to it and judges the
+sum at 1.25 times the workload's power against 3% of 0.7 V, 21.0 mV.
+The top's own cells are fed by the top's grid alone, so their drop in
+the top's run is already their flat drop. Every figure comes from
+``make signoff`` in a clean checkout of commit 1c358db (run record Make
+signoff from a clean checkout). The same figures came from the slice's
+run of commit 0e47454 and the top's run and ``make ir-summary`` of
+commit 6ee0505.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 17 10 17 10 12
+
+   * - Figure
+     - Rail
+     - At the workload's power
+     - Share
+     - At 1.25 times
+     - Limit
+     - Result
+   * - Slice, worst cell, slice sign-off run
+     - VDD
+     - 1.66 mV, 0.24%
+     - 0.6%
+     - 2.07 mV, 0.30%
+     - 0.75%
+     - pass
+   * - Slice, worst cell, slice sign-off run
+     - VSS
+     - 3.64 mV, 0.52%
+     - 0.6%
+     - 4.55 mV, 0.65%
+     - 0.75%
+     - pass
+   * - Top, worst own cell, top sign-off run
+     - VDD
+     - 19.64 mV, 2.81%
+     - 1.8%
+     - 24.55 mV, 3.51%
+     - 2.25%
+     - fail
+   * - Top, worst own cell, top sign-off run
+     - VSS
+     - 25.32 mV, 3.62%
+     - 1.8%
+     - 31.65 mV, 4.52%
+     - 2.25%
+     - fail
+   * - Top, worst slice node, top sign-off run
+     - VDD
+     - 12.20 mV, 1.74%
+     - 1.8%
+     - 15.25 mV, 2.18%
+     - 2.25%
+     - pass
+   * - Top, worst slice node, top sign-off run
+     - VSS
+     - 13.38 mV, 1.91%
+     - 1.8%
+     - 16.73 mV, 2.39%
+     - 2.25%
+     - fail
+   * - Flat, slice and slice node, ``make ir-summary``
+     - VDD
+     - 13.86 mV, 1.98%
+     - 2.4%
+     - 17.32 mV, 2.47%
+     - 3.0%
+     - pass
+   * - Flat, slice and slice node, ``make ir-summary``
+     - VSS
+     - 17.02 mV, 2.43%
+     - 2.4%
+     - 21.27 mV, 3.04%
+     - 3.0%
+     - fail
+
+The slice passes on both rails. Its worst ``VDD`` drop is at the clock
+root buffer ``clkbuf_0_u_tile_test.s3_clock`` (47.79, 27.27), at the
+west end of a row that begins beside the halo of macro 3, 2 um short of
+the row's first ``VDD`` M5 strap. Its worst ``VSS`` drop runs along the whole ``VSS`` rail at
+y = 50.76, the inner edge of the lower arm under the notch. The lower
+arm's ``VSS`` M5 straps stop at y = 50.24, short of that rail, which is
+fed only from the spine arm up to 50 um away. Away from that rail the
+worst ``VSS`` drop is 1.14 mV, and the macro pins see 0.72 mV. The rail
+at the notch edge takes 87% of the slice's share.
+
+The top fails. Its own cells at the north junction see 2.81% on ``VDD``
+at (97.8, 506.8) and 3.62% on ``VSS`` at (130.0, 485.5), 1.6 and 2.0
+times the top's share, and at 1.25 times that power both exceed the whole 3%
+requirement. At the slice nodes ``VDD`` passes with 12.20 mV (slice 0)
+and ``VSS`` fails with 13.38 mV (slice 7) against 12.6 mV, and the flat
+``VSS`` figure misses 21.0 mV by 0.27 mV. The north junction is also
+where the top's router left most of its 7,731 violations, so its wires
+and cells there will change.
+
+The next figure maps the top's drop on both rails. On ``VSS`` the south
+band, which lies south of the first ``VSS`` bump row at y = 50 um,
+reaches 18.8 mV as well, while on ``VDD`` it stays within 11.6 mV.
+
+.. figure:: ../runs/img/hz_top_ir.png
+   :width: 500
+   :alt: static drop of the top on VDD and VSS, worst at the north junction
+
+   Static drop of the top at the workload's power on ``VDD`` (left) and
+   ``VSS`` (right), from the top's sign-off run in ``make signoff`` of
+   commit 1c358db. Each square micron shows its worst cell node, each
+   slice shows the one node that the top's run gives it, and the notches
+   are black. A cross marks each rail's worst node, and the scale in mV
+   marks the top's share of 12.6 mV. The picture is generated by
+   ``python3 flow/ir_image.py --output runs/img/hz_top_ir.png`` from
+   that run's voltage files, the top's final DEF and the slice's LEF.
+
+No top figure here is a sign-off figure. The requirements ask for the
+drop with timing closed, and the top's timing is not closed: the routed
+top misses setup by 55.3 ps at SS on 7 endpoints and hold by 13.7 ps at
+FF on 9, and its router stopped with violations left. The drops rest on
+the table macro's typical view and on ``power.macro_mw``, so they are
+estimates until a memory with views at every corner and its own power
+replaces it.
 
 Instances and flops
 -------------------
@@ -965,19 +1403,54 @@ Run                       Content
 ``test=reset_fabric``     an ``hclk`` reset in mid-traffic and an AHB write in the
                           first cycle after it
 ``test=strip``            a vertical strip of tiles at a retire latency of 56
-``test=sustained``        four ports, four different slices per cycle, retires
-                          after 56 cycles, gives the throughput figure and the
-                          activity for power
+``test=sustained``        one fragment to each slice on an idle unit, which gives
+                          the cycles from the slice port to the tile-entry write,
+                          then four ports, four different slices per cycle,
+                          retires after 56 cycles, which gives the throughput
+                          figure and the activity for power
 ``test=random``           uniformly random slices and tiles, reports its
                           throughput
 ``test=retire_errors``    retires of free, stale and foreign entries
 ``test=registers``        every register, unmapped addresses and sizes, ERROR
                           responses, and ``ACCEPTED_3`` counted past bit 15 by
                           66,560 trivially accepted fragments
-``test=mbist``            memory BIST in ``mbist`` mode, and a run stopped by a
-                          ``clk`` reset halfway and run again after it
+``test=mbist``            memory BIST in ``mbist`` mode, a ``clk`` reset after a
+                          finished run, halfway through a run and three
+                          quarters through one, each followed by a whole run,
+                          and runs with a stuck bit and with a coupling fault
+                          planted in one macro each, which ``MBIST_MAP`` must
+                          name
 ``test=order``            fragments with common pixels on different raster ports
 ========================  ==========================================================
+
+The testbench sees the table only through the project's model of the
+table macro, since it may not reach inside the design. The model numbers
+each macro 4 x slice + bank from its instance path, counts its reads and
+writes, and keeps the time and row of its last write. ``test=sustained``
+takes the edge of each slice's table write from it and subtracts the
+R + 1 edges from the raster port to the slice's port register. It prints
+``FIGURE slice_port_to_table_write_cycles`` and ``FIGURE
+raster_port_to_table_write_cycles`` as the largest over the slices, and
+fails when the first exceeds six. Each of its fragments must read and
+write the macro of its own bank once and leave the other three macros of
+its slice alone.
+
+The testbench also plants faults through the model. A stuck bit reads
+as 0 or 1 in one row of one macro. A coupling fault clears one bit of a
+row whenever the same bit of a lower row rises from 0 to 1, which only
+the reads of the descending read 1, write 0 element of March C- find.
+``test=mbist`` places the first in a macro of slices 0 to 3 and the
+second in one of slices 4 to 7, chosen by the seed, and expects
+``mbist_fail``, ``STATUS.MBIST_FAIL`` and exactly that macro's bit of
+``MBIST_MAP`` after each run, and a clean result once the fault is
+removed.
+
+Every BIST run in ``test=mbist`` must take as many cycles from its reset
+to ``mbist_done`` as the first run, and in that time every macro must
+take exactly the accesses of one March C- pass, which the model counts.
+These are 640 reads and 640 writes, 384 of them with the background of
+zeros and 256 with the background of ones. The writes of the clear
+after reset are left out by their word, which is neither background.
 
 The ordering rules are model-checked in Murphi before the scoreboard
 RTL is written. ``model/messages.m`` models the messages between the
