@@ -741,6 +741,17 @@ and the edge margins across, and four slices, three channels and the
 north and south port rows down. This is a plan estimate that follows
 the slice outline.
 
+The south band holds the landing buffers, the merge crossbar, the depth
+ports and the register block, and its rows are filled to 55%. The north
+band holds the raster skid buffers and the input crossbar, whose paths
+to all eight slices turn into the spine's mouth, and its rows are filled
+to 31% only, which makes it 47.6 um tall and puts the die's north edge
+past the ``VDD`` bump row at 525 um. Global placement caps the density
+over the mouth, half a spine to either side, at 75%, and every north
+region cell keeps one free site on either side in each legalization, so
+that the cells there keep their pin access. The register block's drained
+flag stands in the north band, since every term of it comes from there.
+
 Outlines at RTL freeze
 ----------------------
 
@@ -892,6 +903,14 @@ The budgets of ``rastN_ready`` (455 ps, from a register) and
 ``depthN_ready`` (410 ps, into a register) are chosen here, since the
 requirements leave them open. They are the budgets of the other outputs
 and inputs of the same clock.
+
+Within the 30 ps window, the input port registers are clocked 12 ps
+before the mean and the output port registers at it. An input's minimum
+delay of zero counts from the mean, so a port register at the mean needs
+its hold time and the 8 ps of uncertainty from its short path, which
+took two to four hold buffers a bit. Clocking it early takes 12 ps of
+the input's 472 ps. The slices' registers are clocked at the mean, since
+the paths from the slices' outputs took most of the other hold buffers.
 
 Macro power
 -----------
