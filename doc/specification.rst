@@ -745,7 +745,7 @@ The south band holds the landing buffers, the merge crossbar, the depth
 ports and the register block, and its rows are filled to 55%. The north
 band holds the raster skid buffers and the input crossbar, whose paths
 to all eight slices turn into the spine's mouth, and its rows are filled
-to 31% only, which makes it 47.6 um tall and puts the die's north edge
+to 31% only, which makes it 47.8 um tall and puts the die's north edge
 past the ``VDD`` bump row at 525 um. Global placement caps the density
 over the mouth, half a spine to either side, at 75%, and every north
 region cell keeps one free site on either side in each legalization, so
