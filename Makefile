@@ -39,6 +39,8 @@ help:
 	@echo "                        route, eco, final or gds"
 	@echo "make slice-abstract     early abstract and timing views of the slice for the top"
 	@echo "make slice-views        hand-off abstract and timing views of the final slice"
+	@echo "make views              every hand-off view of both levels, listed in build/views.txt"
+	@echo "KEEP_FINAL=1            views from the final databases as they stand"
 	@echo "make signoff            both levels to GDS, signoff run at each, and the own checks"
 	@echo "make model              model checks of the ordering rules"
 	@echo "make xsim, mbist-sim    four-state and memory BIST simulations of the netlists"
@@ -131,6 +133,7 @@ endif
 # ----------------------------------------------------------------------------
 include flow/backend.mk
 include flow/final.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Own checks on netlists and layouts

@@ -1,12 +1,13 @@
 # ============================================================================
 # abstract.tcl
-# Slice abstract and timing view for one corner
+# Abstract and timing view of a level for one corner
 # ============================================================================
 
 source flow/setup.tcl
 
-# Views of the final slice are the hand-off views and go with its other
-# hand-off files. Earlier ones let the top start before the slice is routed.
+# Views of the final database are the hand-off views and go with its other
+# hand-off files. Earlier slice views let the top start before the slice is
+# routed.
 set corner     [lindex $corners 0]
 set source     $::env(ABSTRACT_SOURCE)
 set views      [expr {$source eq "6_final.odb" ? "$out_dir/final" : "$out_dir/abstract"}]
@@ -19,16 +20,16 @@ set text [read $file]
 close $file
 regsub -all {\\\n} $text " " text
 regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text
-set file [open $views/hz_slice.views.sdc w]
+set file [open $views/$level.views.sdc w]
 puts -nonewline $file $text
 close $file
-set ::env(SDC) $views/hz_slice.views.sdc
+set ::env(SDC) $views/$level.views.sdc
 
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-# The final slice is timed on its extracted wires of this corner, with the
-# tree propagated. A checkpoint before the tree is timed on placement
+# The final database is timed on its extracted wires of this corner, with
+# the tree propagated. A checkpoint before the tree is timed on placement
 # estimates with an ideal clock.
 if {![string match 4_* $source]} {
   set ::clock_tree_built 1
@@ -36,7 +37,7 @@ if {![string match 4_* $source]} {
 read_design $out_dir/$source
 
 if {$source eq "6_final.odb"} {
-  set spef $out_dir/final/hz_slice_$corner.spef
+  set spef $out_dir/final/${level}_$corner.spef
   read_spef $spef
   read_sdc $::env(SDC)
   read_spef $spef
@@ -44,7 +45,7 @@ if {$source eq "6_final.odb"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name hz_slice_$corner -cell_name hz_slice $views/hz_slice_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -76,29 +77,36 @@ proc rect_minus {rect cut} {
 
 # The outline is the same at every corner, so the slow session writes it.
 if {$corner eq "ss"} {
-  # Notch by layer, in um: the floorplan's routing obstructions, and its
-  # placement blockage for the layers that only cells draw
+  # Notches by layer, in um: the floorplan's routing obstructions, and for
+  # the layers that only cells draw, its placement blockage. The top has no
+  # rows in its notches and no blockage, so its notches on M1 stand in.
   set block      [ord::get_db_block]
   set dbu        [$block getDbUnitsPerMicron]
-  set notch      {}
+  set notches    {}
+  set cell_notches {}
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
       set box [$blockage getBBox]
-      set cell_notch [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+      lappend cell_notches [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
     }
   }
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    dict set notch [[$box getTechLayer] getName] \
+    dict lappend notches [[$box getTechLayer] getName] \
       [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+  if {![llength $cell_notches] && [dict exists $notches M1]} {
+    set cell_notches [dict get $notches M1]
   }
 
   # The bloated obstructions cover the whole bounding box on every layer that
-  # the slice uses. The notch is cut out of them, so that the abstract has the
-  # slice's L outline and leaves the notch open to the neighbor's macro.
-  set full_lef   $views/hz_slice.bloated.lef
+  # the level uses. The notches are cut out of them, so that the abstract has
+  # the slice's L outline, or the top's eight notches, open to the neighbor's
+  # macro.
+  set full_lef   $views/$level.bloated.lef
   write_abstract_lef -bloat_occupied_layers $full_lef
 
+  set tech       [ord::get_db_tech]
   set file [open $full_lef]
   set lines [split [read $file] "\n"]
   close $file
@@ -110,19 +118,25 @@ if {$corner eq "ss"} {
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
       set in_obs 0
     } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      set cut $cell_notch
-      if {[dict exists $notch $layer]} {
-        set cut [dict get $notch $layer]
+      set cuts {}
+      if {[dict exists $notches $layer]} {
+        set cuts [dict get $notches $layer]
+      } elseif {[[$tech findLayer $layer] getType] ne "ROUTING"} {
+        set cuts $cell_notches
       }
     } elseif {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      foreach piece [rect_minus [list $x0 $y0 $x1 $y1] $cut] {
+      set pieces [list [list $x0 $y0 $x1 $y1]]
+      foreach cut $cuts {
+        set pieces [concat {*}[lmap piece $pieces {rect_minus $piece $cut}]]
+      }
+      foreach piece $pieces {
         lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
       }
       continue
     }
     lappend output $line
   }
-  set file [open $views/hz_slice.lef w]
+  set file [open $views/$level.lef w]
   puts -nonewline $file [join $output "\n"]
   close $file
   file delete $full_lef

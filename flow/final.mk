@@ -70,8 +70,14 @@ define final_rule
 build/$(1)/6_final.odb $(call handoff,$(1)) &: build/$(1)/stamps/final
 	$$(call openroad,$(1),final,ss tt ff,6_final)
 endef
+# KEEP_FINAL=1 takes the final databases and their hand-off files as they
+# stand, without the stages before them, so that views can be written from
+# a database that later script changes would otherwise send back through
+# its ECO.
+ifneq ($(KEEP_FINAL),1)
 $(eval $(call final_rule,hz_slice))
 $(eval $(call final_rule,hz_top))
+endif
 
 # gds_stream LEVEL, LEF files, GDS files, report, output
 gds_stream = $(PYTHON_EXE) flow/gds.py --def build/$(1)/final/$(1).def --tech $(ASAP7)/KLayout/asap7.lyt \

@@ -1,0 +1,57 @@
+# ============================================================================
+# views.mk
+# Hand-off views of both levels
+# ============================================================================
+
+VIEW_LEVELS  := hz_slice hz_top
+VIEW_MODES   := func shift mbist
+
+# Hand-off files of a level under a build folder, as build/views.txt lists them
+views_of = $(2)/$(1)/6_final.gds \
+  $(addprefix $(2)/$(1)/final/$(1),.def .lef _ss.lib _tt.lib _ff.lib .v .physical.v \
+    _ss.spef _tt.spef _ff.spef $(VIEW_MODES:%=.%.sdc))
+
+TOP_HANDOFF_VIEWS := $(addprefix build/hz_top/final/hz_top,.lef _ss.lib _tt.lib _ff.lib)
+
+.PHONY: views
+
+views: build/views.txt
+	@cat $<
+
+# ----------------------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------------------
+build/hz_top/stamps/views: build/hz_top/6_final.odb $(filter %.spef,$(call handoff,hz_top)) \
+  $(SLICE_HANDOFF_VIEWS) flow/abstract.tcl flow/setup.tcl \
+  $(SDC_DIR)/hz_top.flow.sdc FORCE
+	$(hash)
+
+# mode_sdc_rule LEVEL, MODE
+define mode_sdc_rule
+build/$(1)/stamps/sdc_$(2): build/$(1)/6_final.odb $(filter %.spef,$(call handoff,$(1))) \
+  $(if $(filter hz_top,$(1)),$(SLICE_HANDOFF_VIEWS)) $(SDC_DIR)/$(1).$(2).sdc flow/mode_sdc.tcl flow/setup.tcl FORCE
+	$$(hash)
+
+build/$(1)/final/$(1).$(2).sdc: build/$(1)/stamps/sdc_$(2)
+	$$(call run,$(1),sdc_$(2),LEVEL=$(1) MODE=$(2) SDC=$(SDC_DIR)/$(1).$(2).sdc CORNERS="ss tt ff" \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/mode_sdc.tcl)
+endef
+$(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc_rule,$(level),$(mode)))))
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The slice's abstract and timing views are those of final.mk. The top's
+# come from the same script, one corner a session.
+$(TOP_HANDOFF_VIEWS) &: build/hz_top/stamps/views
+	$(call run,hz_top,views_ss,LEVEL=hz_top SDC=$(SDC_DIR)/hz_top.flow.sdc CORNERS=ss \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/abstract.tcl)
+	$(call run,hz_top,views_tt,LEVEL=hz_top SDC=$(SDC_DIR)/hz_top.flow.sdc CORNERS=tt \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/abstract.tcl)
+	$(call run,hz_top,views_ff,LEVEL=hz_top SDC=$(SDC_DIR)/hz_top.flow.sdc CORNERS=ff \
+	  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/abstract.tcl)
+
+build/views.txt: $(foreach level,$(VIEW_LEVELS),$(call views_of,$(level),build))
+	@{ echo "Hand-off views, written by make views"; \
+	  printf '%-44s %14s\n' File Bytes; \
+	  for file in $^; do printf '%-44s %14d\n' $$file $$(stat -c %s $$file); done; } > $@
