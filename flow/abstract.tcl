@@ -99,6 +99,73 @@ if {$corner eq "ss"} {
     set cell_notches [dict get $notches M1]
   }
 
+  # The chip feeds the top through its bumps alone, so its supply pins are
+  # the bumps' footprints on the M9 straps, 16 um along the strap and
+  # centred on the feed points that the grid stage wrote for sign-off.
+  if {$level eq "hz_top"} {
+    set bump_length 16.0
+    set m9         [[ord::get_db_tech] findLayer M9]
+    set file [open $out_dir/reports/power_sources.toml]
+    set sources [read $file]
+    close $file
+
+    foreach net {VDD VSS} {
+      if {![regexp -line "^sources\\.$net = (.*)\$" $sources -> points]} {
+        error "$out_dir/reports/power_sources.toml has no feed points for $net"
+      }
+      set along {}
+      foreach {match x y} [regexp -all -inline {\["M9", ([-\d.]+), ([-\d.]+)\]} $points] {
+        dict lappend along $x $y
+      }
+
+      # Feed points of one bump lie within one bump length
+      set bumps  {}
+      dict for {x ys} $along {
+        set group {}
+        foreach y [lsort -real $ys] {
+          if {[llength $group] && $y - [lindex $group 0] >= $bump_length} {
+            lappend bumps [list $x [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]]
+            set group {}
+          }
+          lappend group $y
+        }
+        lappend bumps [list $x [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]]
+      }
+
+      set straps {}
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $m9} {
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+
+      set bterm  [$block findBTerm $net]
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      foreach bump $bumps {
+        lassign [lmap value $bump {expr {round($value * $dbu)}}] x y
+        set strap {}
+        foreach candidate $straps {
+          lassign $candidate x0 y0 x1 y1
+          if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+            set strap $candidate
+          }
+        }
+        if {$strap eq ""} {
+          error "$net bump at [join $bump {, }] um stands on no M9 strap of $net"
+        }
+        lassign $strap x0 y0 x1 y1
+        set half   [expr {round($bump_length / 2 * $dbu)}]
+        set bpin   [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m9 $x0 [expr {max($y0, $y - $half)}] $x1 [expr {min($y1, $y + $half)}]
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
+
   # The bloated obstructions cover the whole bounding box on every layer that
   # the level uses. The notches are cut out of them, so that the abstract has
   # the slice's L outline, or the top's eight notches, open to the neighbor's

@@ -22,9 +22,14 @@ views: build/views.txt
 # Input hashes
 # ----------------------------------------------------------------------------
 build/hz_top/stamps/views: build/hz_top/6_final.odb $(filter %.spef,$(call handoff,hz_top)) \
-  $(SLICE_HANDOFF_VIEWS) flow/abstract.tcl flow/setup.tcl \
+  build/hz_top/reports/power_sources.toml $(SLICE_HANDOFF_VIEWS) flow/abstract.tcl flow/setup.tcl \
   $(SDC_DIR)/hz_top.flow.sdc FORCE
 	$(hash)
+
+# The grid stage writes the bump feed points beside its database.
+ifneq ($(KEEP_FINAL),1)
+build/hz_top/reports/power_sources.toml: build/hz_top/3_pdn.odb ;
+endif
 
 # mode_sdc_rule LEVEL, MODE
 define mode_sdc_rule
