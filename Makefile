@@ -40,7 +40,7 @@ help:
 	@echo "make slice-abstract     early abstract and timing views of the slice for the top"
 	@echo "make slice-views        hand-off abstract and timing views of the final slice"
 	@echo "make views              every hand-off view of both levels, listed in build/views.txt"
-	@echo "KEEP_FINAL=1            views from the final databases as they stand"
+	@echo "make views-check        each hand-off view read back by the tool that takes it"
 	@echo "make signoff            both levels to GDS, signoff run at each, and the own checks"
 	@echo "make model              model checks of the ordering rules"
 	@echo "make xsim, mbist-sim    four-state and memory BIST simulations of the netlists"
@@ -48,6 +48,7 @@ help:
 	@echo "make flat-sta           flat timing of the top with every slice"
 	@echo "make targets-slice, targets-top, ir-summary   floorplan, clock and IR targets"
 	@echo "THREADS=$(THREADS)              threads of each OpenROAD run"
+	@echo "KEEP_FINAL=1           views from the final databases as they stand"
 	@echo "Outputs go to build/LEVEL: checkpoints, logs/ and reports/."
 
 slice-%: build/hz_slice/$$(checkpoint_$$*) ;

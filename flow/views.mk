@@ -1,10 +1,11 @@
 # ============================================================================
 # views.mk
-# Hand-off views of both levels
+# Hand-off views of both levels and their read-back
 # ============================================================================
 
 VIEW_LEVELS  := hz_slice hz_top
 VIEW_MODES   := func shift mbist
+VIEWS        ?= build
 
 # Hand-off files of a level under a build folder, as build/views.txt lists them
 views_of = $(2)/$(1)/6_final.gds \
@@ -13,7 +14,7 @@ views_of = $(2)/$(1)/6_final.gds \
 
 TOP_HANDOFF_VIEWS := $(addprefix build/hz_top/final/hz_top,.lef _ss.lib _tt.lib _ff.lib)
 
-.PHONY: views
+.PHONY: views views-check
 
 views: build/views.txt
 	@cat $<
@@ -60,3 +61,40 @@ build/views.txt: $(foreach level,$(VIEW_LEVELS),$(call views_of,$(level),build))
 	@{ echo "Hand-off views, written by make views"; \
 	  printf '%-44s %14s\n' File Bytes; \
 	  for file in $^; do printf '%-44s %14d\n' $$file $$(stat -c %s $$file); done; } > $@
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+# Each view is read once by the tool that takes it. Every step runs, and the
+# target fails if any step found a missing file or a read error or warning.
+# check_openroad LEVEL, part
+check_openroad = LEVEL=$(1) PART=$(2) VIEWS=$(VIEWS) CORNERS="ss tt ff" \
+  ABSTRACT_SOURCE=6_final.odb openroad -no_init -no_splash -exit flow/check_views.tcl
+
+# check_yosys LEVEL, netlist
+check_yosys = file=$(VIEWS)/$(1)/final/$(2); \
+  if [ ! -f $$file ]; then printf 'FAIL  %-28s %s\n' "$(2) in Yosys" "$$file is missing"; exit 1; fi; \
+  log=$$(yosys -q -p "read_verilog $$file; hierarchy -top $(1); tee -o /dev/stdout stat" 2>&1); status=$$?; \
+  problem=$$(grep -m1 -iE '^(error|warning)' <<< "$$log"); \
+  if [ $$status -ne 0 ] || [ -n "$$problem" ]; then \
+    printf 'FAIL  %-28s %s\n' "$(2) in Yosys" "$${problem:-$$(tail -1 <<< "$$log")}"; exit 1; \
+  fi; \
+  printf 'PASS  %-28s %s\n' "$(2) in Yosys" "$$(grep -m1 -E '^ +[0-9]+ +cells' <<< "$$log" | xargs)"
+
+views-check:
+	@failed=0; \
+	for level in $(VIEW_LEVELS); do \
+	  echo "$$level"; \
+	  mkdir -p $(VIEWS)/$$level/logs; \
+	  for part in layout netlist physical; do \
+	    $(call check_openroad,$$level,$$part) > $(VIEWS)/$$level/logs/check_views_$$part.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL)  ' $(VIEWS)/$$level/logs/check_views_$$part.log \
+	      || { printf 'FAIL  %-28s %s\n' "$$level $$part session" "$$(tail -1 $(VIEWS)/$$level/logs/check_views_$$part.log)"; failed=1; }; \
+	  done; \
+	  LEVEL=$$level VIEWS=$(VIEWS) sta -no_init -no_splash -exit flow/check_liberty.tcl || failed=1; \
+	  ( $(call check_yosys,$$level,$$level.v) ) || failed=1; \
+	  ( $(call check_yosys,$$level,$$level.physical.v) ) || failed=1; \
+	  $(PYTHON_EXE) flow/check_gds.py --gds $(VIEWS)/$$level/6_final.gds --top $$level || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "VIEWS CHECK FAIL"; exit 1; fi; \
+	echo "VIEWS CHECK PASS"
