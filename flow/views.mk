@@ -87,9 +87,14 @@ views-check:
 	  echo "$$level"; \
 	  mkdir -p $(VIEWS)/$$level/logs; \
 	  for part in layout netlist physical; do \
-	    $(call check_openroad,$$level,$$part) > $(VIEWS)/$$level/logs/check_views_$$part.log 2>&1 || failed=1; \
-	    grep -E '^(PASS|FAIL)  ' $(VIEWS)/$$level/logs/check_views_$$part.log \
-	      || { printf 'FAIL  %-28s %s\n' "$$level $$part session" "$$(tail -1 $(VIEWS)/$$level/logs/check_views_$$part.log)"; failed=1; }; \
+	    log=$(VIEWS)/$$level/logs/check_views_$$part.log; \
+	    status=0; \
+	    $(call check_openroad,$$level,$$part) > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)  ' $$log; \
+	    if [ $$status -ne 0 ]; then \
+	      failed=1; \
+	      grep -q '^FAIL  ' $$log || printf 'FAIL  %-28s %s\n' "$$level $$part session" "$$(tail -1 $$log)"; \
+	    fi; \
 	  done; \
 	  LEVEL=$$level VIEWS=$(VIEWS) sta -no_init -no_splash -exit flow/check_liberty.tcl || failed=1; \
 	  ( $(call check_yosys,$$level,$$level.v) ) || failed=1; \
