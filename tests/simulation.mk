@@ -5,8 +5,8 @@
 
 SHELL          := /bin/bash
 
-TOP_NETLIST    ?= build/hz_top/1_synth.v
-SLICE_NETLIST  ?= build/hz_slice/1_synth.v
+TOP_NETLIST    ?= build/hz_top/final/hz_top.v
+SLICE_NETLIST  ?= build/hz_slice/final/hz_slice.v
 MACRO_MODEL    ?= rtl/macro/fakeregfile_128x64.sv
 SIM_OUT        ?= build/simulation
 SIM_TIMEOUT    ?= 900
