@@ -297,10 +297,11 @@ proc port_offset {pins} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
 }
 
-# Input port registers aim 12 ps before the mean. With a minimum input
-# delay of zero at the mean, their short paths from the pins needed two to
-# four hold buffers a bit, over 3,000 in all, and an input keeps over
-# 400 ps of setup slack. Output port registers aim at the mean.
+# Input port registers aim 12 ps before the mean. The minimum input delay
+# of zero counts from the register nearest the mean, taken late against
+# the port register taken early, so the pins' short paths needed two to
+# four hold buffers a bit, over 3,000 in all. An input has 472 ps or more
+# of the cycle. Output port registers aim at the mean.
 set input_target -12.0
 set skew_window 8.0
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]

@@ -1,0 +1,184 @@
+=========================================
+Run record: fifth routing pass of the top
+=========================================
+
+.. sectnum::
+
+Result
+======
+
+The fifth pass took the top from its floorplan to detailed routing with
+the north junction relieved and the router on its own iteration
+schedule. The router's count fell from 34,682 after its first iteration
+to ROUTE_LAST, against 7,731 where the fourth pass stopped it after four.
+ROUTE_RESULT
+
+The pass ran the stage scripts by hand at 8 to 10 threads, in the order
+and with the corners of the Makefile, on the final slice views of the
+run record Make sign-off from a clean checkout. Floorplan, grid,
+placement and scan came from commit 0c1eb0e, and the tree, global
+routing and routing from commit c92b075, whose tree stage ran in a
+second folder at 6 threads. A candidate of the later flow, with a
+taller north band, the balanced scan chains and the port register
+targets, was taken to global routing beside it (section Candidate
+flow).
+
+Cause
+=====
+
+The run record Density cap at the top's north junction traced the
+fourth pass's violations to the north region's cells, packed to the one
+global placement density of 0.70 around the spine's mouth (67.2% of the
+cells' area in x = 95 to 140 um over the band's lowest 30 um, with a
+5 um bin at 85%). Its cap over the mouth cut that, but the tree stage
+then stopped on leaf buffers legalized just outside their loads' fence,
+and a fix for that left three free-tree port registers 38.5 ps from the
+mean.
+
+Changes
+=======
+
+The pass changed the flow as follows.
+
+* Floorplan. The north band's rows are filled to 32% in place of 40%,
+  which makes the band 46.27 um tall and the die 532.37 um (124,191 um²,
+  within the outline goal of 128,000 um²). The register block's drained
+  flag joins the north region. Its terms are the raster readys, the skid
+  buffers and the input credits, all in the north band, and from the
+  south band its path missed setup by 55.3 ps at sign-off.
+* Placement. A partial blockage of 75% over the spine's mouth, half a
+  spine to either side of it, stands during global placement and goes
+  before legalization. Every north region cell keeps one free site on
+  either side in each legalization of placement, scan, the tree and
+  global routing, since the detailed placer holds padding only in its
+  own session.
+* Tree. Before each legalization, a clock buffer or inverter outside
+  every fence whose loads all lie in one region joins that region. The
+  port register balance now also takes the port registers on free leaf
+  nets, grouped by leaf net, and the arrivals are brought up to date
+  before the groups are formed. The port budgets are read again before
+  hold repair and before the reports.
+* Global routing. At the top, ``repair_design`` runs on the routes of a
+  complete global routing, its buffers are legalized within 120 um into
+  the spine's and channels' rows, and the top is routed again, twice.
+  In the incremental session, its buffers over the slices had stopped
+  legalization (DPL-0036).
+* Routing. The top routes with the router's own iteration schedule.
+* ECO. The top's ECO stage repairs setup and hold on the extracted wires
+  and reroutes the changed nets, with at most 1% of the cells as hold
+  buffers, in place of passing the routed top through.
+
+Stages
+======
+
+The stages gave the figures of the next table. Junction cells are the
+standard cells' share of x = 95 to 140 um over the north band's lowest
+30 um after placement. Junction nets and routes are counted from the
+global routing guides inside x = 95 to 140 um, y = 480 to 515 um, as in
+the run record Density cap at the top's north junction.
+
+=====================================  ==============  ==============
+Figure                                 Fourth pass     Fifth pass
+=====================================  ==============  ==============
+Die                                    233.28 x        233.28 x
+                                       523.34 um       532.37 um
+North region fill                      40.0%           31.9%
+Junction cells                         67.2%           49.6%
+Fullest 5 um bin over the junction     85%             78%
+Setup WNS at SS, placed                -54.3 ps        -40.1 ps
+Hold buffers after the tree            4,579           4,951
+Port registers from the mean, tree     19.7 ps         14.6 ps
+Clock cells joined to a fence          none            1,565
+Clock nets across areas                0               0
+Global routing overflow                0               0
+Nets with routes in the junction       6,995           5,000
+Junction routes, M2                    17,449 um²      15,231 um²
+Junction routes, M3                    18,042 um²      15,937 um²
+Junction routes, M4                    12,307 um²      9,867 um²
+Junction routes, M5                    9,401 um²       7,913 um²
+Junction routes, M6 and M7             8,055 um²       4,136 um²
+Slew and cap pins, global routes       not counted     352, then 131
+                                                       and 39 after
+                                                       two repairs
+Setup and hold after global repair     met             met
+=====================================  ==============  ==============
+
+With padding alone and no cap (the same floorplan, placed in a second
+folder at 5 threads), the junction cells came to 61.5% with a bin at
+84%, so the cap stays.
+
+The tree stage's first run grouped no port register, since the arrivals
+had not been brought up to date, and left the reset synchronizer's
+first stage 31.7 ps after the mean, with the BIST result registers at
+21.7 and 14.1 ps. With the groups formed, the balance moved the control
+channel's and the open north area's leaf nets one level up and the
+ports stood within 14.6 ps.
+
+Routing
+=======
+
+The router's count after each iteration was as follows, beside the
+fourth pass.
+
+ROUTE_TABLE
+
+ROUTE_NOTES
+
+ECO and sign-off
+================
+
+ECO_SIGNOFF
+
+Candidate flow
+==============
+
+The flow that lands with this record adds three changes, taken to
+global routing on the candidate (commit 8029dcf with the balanced scan
+chains of the run record Balanced top scan chains, at 5 threads).
+
+* The north band's rows are filled to 31%, which makes the band 47.81 um
+  tall and the die 533.90 um (124,548 um²). The die's north edge then
+  lies past the ``VDD`` bump row at 525 um, which the band lacked, and
+  the sign-off configuration gets that row's feed points.
+* Input port registers aim 12 ps before the mean arrival and output port
+  registers at it, each within 8 ps. With the minimum input delay of
+  zero at the mean, the 5% derate between the port budget's reference
+  register (late) and the port register (early) and the hold time left
+  the short paths from the pins short by tens of ps at FF.
+* The slices' registers aim at the mean, in place of 10 ps before it.
+
+The tree stage counted its hold buffers by the endpoint that each chain
+of them reaches, as in the next table. Chains that end at a port buffer
+lie on raster and retire inputs between the pin and its buffer.
+
+=====================================  ==============  ==============  ==============
+Hold buffers by endpoint               Fourth pass     Fifth pass      Candidate
+=====================================  ==============  ==============  ==============
+Raster skid buffer slots               1,224           1,061           737
+Before an input port buffer            2,155           2,165           2,249
+Retire pipes, first stage              583             586             575
+Spine output pipes, from the slices    479             876             123
+Landing buffers                        61              158             181
+Others                                 77              105             99
+Total                                  4,579           4,951           3,964
+=====================================  ==============  ==============  ==============
+
+On the candidate the port registers stood within 24.6 ps of the mean
+after the tree, the junction cells at 49.9% with a bin at 74%, and
+global routing left no overflow, 4,921 nets through the junction, 362
+slew and cap pins before its repairs and 35 after, and met setup and
+hold after repair. The tree stage's setup WNS of -152.2 ps lay on a
+retire input behind ten hold buffers, and global routing's repair met
+it.
+
+Open
+====
+
+* The candidate was not routed, so its effect on the router's count and
+  on the hold buffers after routing is not measured.
+* The retire inputs keep most of the input hold buffers, and the fast
+  corner's arrivals at the retire port registers stayed 5 to 9 ps after
+  the mean, since the balance aims at the slow corner only.
+* The ``hclk`` registers spread over 134.4 ps on the candidate against
+  37.6 ps in the fifth pass. The balanced chains' lockup latches and the
+  ``hclk`` flops' new place in chain 7 were not traced as the cause.
