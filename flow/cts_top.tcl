@@ -298,8 +298,8 @@ proc port_offset {pins} {
 }
 
 # Input port registers aim 12 ps before the mean. The minimum input delay
-# of zero counts from the register nearest the mean, taken late against
-# the port register taken early, so the pins' short paths needed two to
+# of zero counts from the register nearest the mean, taken early against
+# the port register taken late, so the pins' short paths needed two to
 # four hold buffers a bit, over 3,000 in all. An input has 472 ps or more
 # of the cycle. Output port registers aim at the mean.
 set input_target -12.0

@@ -141,10 +141,11 @@ chains of the run record Balanced top scan chains, at 5 threads).
   lies past the ``VDD`` bump row at 525 um, which the band lacked, and
   the sign-off configuration gets that row's feed points.
 * Input port registers aim 12 ps before the mean arrival and output port
-  registers at it, each within 8 ps. With the minimum input delay of
-  zero at the mean, the 5% derate between the port budget's reference
-  register (late) and the port register (early) and the hold time left
-  the short paths from the pins short by tens of ps at FF.
+  registers at it, each within 8 ps. The minimum input delay of zero
+  counts from the register nearest the mean, which hold takes early
+  against the port register taken late, so with the 5% derate, the hold
+  time and the uncertainty the short paths from the pins fell short by
+  tens of ps.
 * The slices' registers aim at the mean, in place of 10 ps before it.
 
 The tree stage counted its hold buffers by the endpoint that each chain
