@@ -530,7 +530,32 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
 
+   * - Fifth routing pass of the top, router stopped by hand
+       (`Fifth routing pass of the top`_)
+     - hz_top
+     - 0c1eb0e, c92b075
+     - route, stopped
+     - met on global routes
+     - 0
+     - met on global routes, 4,951 buffers
+     - 0
+     - ROUTE_LAST after iteration ROUTE_ITER
+     - 9,591 placed
+
+   * - Candidate flow of the fifth pass, to global routing
+       (`Fifth routing pass of the top`_)
+     - hz_top
+     - 8029dcf
+     - global route
+     - met after repair
+     - 0
+     - met after repair, 3,964 buffers
+     - 0
+     - not run
+     - 9,590 placed
+
 .. _Table write latency and memory BIST faults in the bench: bench_table_write_bist.rst
+.. _Fifth routing pass of the top: top_fifth_route.rst
 .. _Balanced top scan chains: top_scan_balance.rst
 .. _Top ECO with the routed wires kept: top_eco_kept_wires.rst
 .. _Top mutant survivors and the bench: bench_top_survivors.rst

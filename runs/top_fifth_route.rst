@@ -179,7 +179,11 @@ Open
   on the hold buffers after routing is not measured.
 * The retire inputs keep most of the input hold buffers, and the fast
   corner's arrivals at the retire port registers stayed 5 to 9 ps after
-  the mean, since the balance aims at the slow corner only.
+  the mean on average, since the balance aims at the slow corner only.
+  One of them, ``retire2_tag[18]``, kept 158.4 ps of hold slack at FF
+  after the tree behind its ten hold buffers (reference register 301.7
+  ps early, port register 380.9 ps late), so hold repair gave such paths
+  far more than they need. Why was not traced.
 * The ``hclk`` registers spread over 134.4 ps on the candidate against
   37.6 ps in the fifth pass. The balanced chains' lockup latches and the
   ``hclk`` flops' new place in chain 7 were not traced as the cause.
