@@ -77,6 +77,10 @@ set_output_delay {*}$fabric_outside -max 1250 [get_ports {ahb_hrdata* ahb_hready
 set_output_delay {*}$fabric_outside -min 0    [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
 # Test, west
+# The scan ports keep half the clk cycle, not the shift mode's 5 ns,
+# because the func and mbist modes time them at 909 ps as well. Each scan
+# output follows a working register, and each chain's first flop keeps
+# its scan input checks whatever scan_en holds.
 set_input_delay  {*}$outside -max 455 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 455 [get_ports {scan_out* mbist_done mbist_fail}]
