@@ -529,8 +529,20 @@ measures them. Area is the standard cell area after that stage.
      - n/a
      - n/a
      - n/a
+   * - Top scan ports at the shift budget in the flow, tried and left
+       out (`Scan port budgets at the top`_)
+     - hz_top
+     - a6ef37e
+     - clock tree
+     - -152.2 (both)
+     - -721.6 kept, -679.2 tried
+     - met at FF, 3,964 buffers (both)
+     - not run
+     - not run
+     - 10,361
 
 .. _Table write latency and memory BIST faults in the bench: bench_table_write_bist.rst
+.. _Scan port budgets at the top: top_scan_port_budgets.rst
 .. _Balanced top scan chains: top_scan_balance.rst
 .. _Top ECO with the routed wires kept: top_eco_kept_wires.rst
 .. _Top mutant survivors and the bench: bench_top_survivors.rst
