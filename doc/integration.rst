@@ -254,7 +254,7 @@ Port                                   Edge    Budget outside the block
 ``ahb_*``                              west    1.25 ns both ways on ``hclk``
 ``mbist_done``, ``mbist_fail``         west    half the ``clk`` cycle
 ``scan_in``, ``scan_out``, shift mode  west    5 ns both ways
-``scan_in``, ``scan_out``, func       west    half the ``clk`` cycle, also mbist
+``scan_in``, ``scan_out``, func        west    half the ``clk`` cycle, also mbist
 =====================================  ======  ======================================
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every
