@@ -550,7 +550,7 @@ measures them. Area is the standard cell area after that stage.
      - 0
      - met on global routes, 4,951 buffers
      - 0
-     - ROUTE_LAST after iteration ROUTE_ITER
+     - 160 after iteration 20
      - 9,591 placed
 
    * - Candidate flow of the fifth pass, to global routing

@@ -10,8 +10,12 @@ Result
 The fifth pass took the top from its floorplan to detailed routing with
 the north junction relieved and the router on its own iteration
 schedule. The router's count fell from 34,682 after its first iteration
-to ROUTE_LAST, against 7,731 where the fourth pass stopped it after four.
-ROUTE_RESULT
+to 160 after its twenty-first (iteration 20), against 7,731 where the
+fourth pass stopped it after four. Of those 160, 149 stood among the
+hold buffers on the retire inputs at the die's south edge east of the
+spine, and 5 at the north junction, where the fourth pass had 5,211.
+The router was stopped by hand there, with the count still falling, so
+the pass has no routed database and no ECO or sign-off run.
 
 The pass ran the stage scripts by hand at 8 to 10 threads, in the order
 and with the corners of the Makefile, on the final slice views of the
@@ -28,9 +32,10 @@ Cause
 
 The run record Density cap at the top's north junction traced the
 fourth pass's violations to the north region's cells, packed to the one
-global placement density of 0.70 around the spine's mouth (67.2% of the
-cells' area in x = 95 to 140 um over the band's lowest 30 um, with a
-5 um bin at 85%). Its cap over the mouth cut that, but the tree stage
+global placement density of 0.70 around the spine's mouth. Measured on
+the fourth pass's placement, the cells covered 67.2% of x = 95 to 140
+um over the band's lowest 30 um, with a 5 um bin at 85%. The probe's
+cap over the mouth cut that, but the tree stage
 then stopped on leaf buffers legalized just outside their loads' fence,
 and a fix for that left three free-tree port registers 38.5 ps from the
 mean.
@@ -103,6 +108,14 @@ Slew and cap pins, global routes       not counted     352, then 131
 Setup and hold after global repair     met             met
 =====================================  ==============  ==============
 
+.. image:: img/hz_top_place_fifth.png
+   :width: 300
+   :alt: placed top of the fifth pass with the north region spread over the taller band
+
+The picture shows the placed top of the fifth pass (the stage's own
+picture, reports/place.png). The north region's cells fill its lower
+rows and leave the spine's mouth at the cap's density.
+
 With padding alone and no cap (the same floorplan, placed in a second
 folder at 5 threads), the junction cells came to 61.5% with a bin at
 84%, so the cap stays.
@@ -120,21 +133,72 @@ Routing
 The router's count after each iteration was as follows, beside the
 fourth pass.
 
-ROUTE_TABLE
+==========  ==============  ==============
+Iteration   Fourth pass     Fifth pass
+==========  ==============  ==============
+0           42,823          34,682
+1           17,319          9,194
+2           15,388          8,300
+3           7,731           2,114
+4           stopped         1,216
+5                           943
+6                           769
+7                           706
+8                           693
+9                           667
+10                          515
+11                          473
+12                          391
+13                          299
+14                          294
+15                          248
+16                          241
+17                          953
+18                          293
+19                          162
+20                          160
+==========  ==============  ==============
 
-ROUTE_NOTES
+At 10 threads iterations 0 and 1 took 16 to 17 minutes each, the later
+ones 3 to 21 minutes, and the 21 iterations 177 minutes in all.
+Iteration 17 lifted the count to 953, and the next two brought it back
+to 162. The route stage writes its database only when the router ends,
+so stopping it left none.
+
+The router's reports after iterations 10 and 20 place the violations as
+in the next table. The south-east corner is x = 140 to 160 um, y = 0 to
+20 um. In the fourth pass's routed top, x = 135 to 160 um and y = 0 to
+12 um held 259 um² of cells on 288 um², among them 528 hold buffers,
+mostly seven on each retire input of slices 3, 5 and 7.
+
+=====================================  ==============  ==============
+Area                                   Iteration 10    Iteration 20
+=====================================  ==============  ==============
+South-east corner                      321             149
+North band, y above 480 um             168             5
+Elsewhere                              26              6
+All                                    515             160
+=====================================  ==============  ==============
+
+After iteration 20 the types were end-of-line keep-outs (73), shorts
+(32), metal spacing (28), end-of-line spacing (15) and cut spacing
+(11), on M4 (68), M2 (48), M3 (26), V3 (10), M6 (6) and M5 (1).
 
 ECO and sign-off
 ================
 
-ECO_SIGNOFF
+Neither ran, since the router was stopped before it wrote a database.
+The top's sign-off figures remain those of the fourth pass (run record
+Make sign-off from a clean checkout).
 
 Candidate flow
 ==============
 
 The flow that lands with this record adds three changes, taken to
-global routing on the candidate (commit 8029dcf with the balanced scan
-chains of the run record Balanced top scan chains, at 5 threads).
+global routing on the candidate at 5 threads, with the floorplan and
+placement of commit 18fc5f4 and the scan stitch, tree and global
+routing of commit 845f06c, which holds the balanced scan chains of the
+run record Balanced top scan chains.
 
 * The north band's rows are filled to 31%, which makes the band 47.81 um
   tall and the die 533.90 um (124,548 um²). The die's north edge then
@@ -177,6 +241,10 @@ Open
 
 * The candidate was not routed, so its effect on the router's count and
   on the hold buffers after routing is not measured.
+* The top's ECO stage, which now repairs instead of passing the routed
+  top through, has not run on a routed top.
+* The south-east corner's violations call for fewer hold buffers on the
+  retire inputs there, or room for them. Neither was tried.
 * The retire inputs keep most of the input hold buffers, and the fast
   corner's arrivals at the retire port registers stayed 5 to 9 ps after
   the mean on average, since the balance aims at the slow corner only.
