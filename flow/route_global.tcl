@@ -125,8 +125,33 @@ foreach net [$block getNets] {
     break
   }
 }
+# Hold buffers near the die's edge keep two sites free on either side in
+# the top's legalizations from here on. The tree stage's hold repair puts
+# the retire inputs' chains at their pins, where the south edge's 5 um bins
+# held up to 106 hold buffers at 93%, and the fifth pass's router left 149
+# of its last 160 violations there.
+proc pad_edge_hold_buffers {} {
+  if {$::level ne "hz_top"} {
+    return
+  }
+  set block  [ord::get_db_block]
+  set die    [$block getDieArea]
+  set reach  [expr {15 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] - [$die yMin] < $reach || [$die yMax] - [$box yMax] < $reach
+        || [$box xMin] - [$die xMin] < $reach || [$die xMax] - [$box xMax] < $reach} {
+      dpl::set_padding_inst $inst 2 2
+    }
+  }
+}
+
 join_regions
 pad_north_region
+pad_edge_hold_buffers
 detailed_placement
 check_placement -verbose
 set file [open $reports/route_notch_moves.txt w]
@@ -202,6 +227,7 @@ if {$level eq "hz_top"} {
     repair_design
     join_regions
     pad_north_region
+    pad_edge_hold_buffers
     detailed_placement -max_displacement {120 120}
     utl::teeStringBegin
     global_route -congestion_iterations 30 -allow_congestion -verbose
@@ -270,6 +296,7 @@ if {$level eq "hz_top"} {
 } else {
   repair_timing -hold -hold_margin 10 -verbose
 }
+pad_edge_hold_buffers
 detailed_placement -max_displacement {120 120}
 file delete -force $reports/route_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
