@@ -96,8 +96,15 @@ close $file
 # top's global routing widened to M8.
 set_routing_layers -signal $signal_layers
 
+# ROUTE_END_ITER stops the router after that iteration, for a run that
+# has to end within a set time. Without it the router keeps its own
+# schedule, and the route stage writes nothing until the router ends.
+set router_options {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set router_options [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
 set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$router_options
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 
 set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]

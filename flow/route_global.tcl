@@ -125,34 +125,40 @@ foreach net [$block getNets] {
     break
   }
 }
-# Hold buffers near the die's edge keep two sites free on either side in
+# Hold buffers along the south edge keep two sites free on either side in
 # the top's legalizations from here on. The tree stage's hold repair puts
-# the retire inputs' chains at their pins, where the south edge's 5 um bins
-# held up to 106 hold buffers at 93%, and the fifth pass's router left 149
-# of its last 160 violations there.
-proc pad_edge_hold_buffers {} {
+# the retire inputs' chains at their pins, where the 5 um bins held up to
+# 106 hold buffers at 93%, and the fifth pass's router left 149 of its last
+# 160 violations there. Cells within 5 um of the west and east edges keep
+# none, since the detailed placer crashed (signal 11 in its padding check)
+# with those padded as well. The padding is a spreading aid, not a rule, so
+# it is taken off again before the placement check.
+proc pad_edge_hold_buffers {sites} {
   if {$::level ne "hz_top"} {
     return
   }
   set block  [ord::get_db_block]
   set die    [$block getDieArea]
-  set reach  [expr {15 * [$block getDbUnitsPerMicron]}]
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  [expr {15 * $dbu}]
+  set margin [expr {5 * $dbu}]
   foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMin] - [$die yMin] < $reach || [$die yMax] - [$box yMax] < $reach
-        || [$box xMin] - [$die xMin] < $reach || [$die xMax] - [$box xMax] < $reach} {
-      dpl::set_padding_inst $inst 2 2
+    if {[$box yMin] - [$die yMin] < $reach
+        && [$box xMin] - [$die xMin] > $margin && [$die xMax] - [$box xMax] > $margin} {
+      dpl::set_padding_inst $inst $sites $sites
     }
   }
 }
 
 join_regions
 pad_north_region
-pad_edge_hold_buffers
+pad_edge_hold_buffers 2
 detailed_placement
+pad_edge_hold_buffers 0
 check_placement -verbose
 set file [open $reports/route_notch_moves.txt w]
 puts $file "Cells moved past a notch's edge: $moved"
@@ -227,7 +233,7 @@ if {$level eq "hz_top"} {
     repair_design
     join_regions
     pad_north_region
-    pad_edge_hold_buffers
+    pad_edge_hold_buffers 2
     detailed_placement -max_displacement {120 120}
     utl::teeStringBegin
     global_route -congestion_iterations 30 -allow_congestion -verbose
@@ -296,7 +302,7 @@ if {$level eq "hz_top"} {
 } else {
   repair_timing -hold -hold_margin 10 -verbose
 }
-pad_edge_hold_buffers
+pad_edge_hold_buffers 2
 detailed_placement -max_displacement {120 120}
 file delete -force $reports/route_congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
