@@ -131,7 +131,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Buffer removal is left out. On the sixth pass's routed top the
+# resizer crashed (signal 11) in its unbuffer move while it repaired the
+# retire inputs' setup, which runs through the tree stage's hold buffers.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 # Each hold buffer at the top reroutes its nets in the router's maze stage
 # over the whole grid, so the top takes at most 1% of its cells as hold
