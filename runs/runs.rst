@@ -565,6 +565,32 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - 9,590 placed
 
+   * - Sixth routing pass, south edge hold buffers padded
+       (`Sixth routing pass of the top`_)
+     - hz_top
+     - 845f06c, 93223bd
+     - route, ECO crashed
+     - -48.3 routed
+     - not read
+     - -40.8 ps at FF routed
+     - 0
+     - 472 after iteration 20
+     - not read
+
+   * - Delay cells in the tree's hold repair, to global routing
+       (`Delay cells in the top's tree hold repair`_)
+     - hz_top
+     - 845f06c and one change
+     - global route
+     - met after repair
+     - 0
+     - -7.2 ps after repair, 1,528 cells
+     - 0
+     - not run
+     - not read
+
+.. _Sixth routing pass of the top: top_sixth_route.rst
+.. _Delay cells in the top's tree hold repair: top_hold_delay_cells.rst
 .. _Table write latency and memory BIST faults in the bench: bench_table_write_bist.rst
 .. _Fifth routing pass of the top: top_fifth_route.rst
 .. _Scan port budgets at the top: top_scan_port_budgets.rst
