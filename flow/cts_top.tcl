@@ -306,6 +306,30 @@ set input_target -12.0
 set skew_window 8.0
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_tag]
 set skew_lines {}
+
+# A move of one tree level or one buffer is 30 to 50 ps, several times the
+# window. A move that leaves the registers further from the target is
+# therefore taken back and ends the search, since repeated moves swung
+# some leaf nets' registers from 6 ps to 39 ps after the mean.
+proc undo_clock_move {clock_pins move old_net} {
+  if {$move eq "up"} {
+    foreach clock_pin $clock_pins {
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+    }
+    return
+  }
+  set buffer     [[clock_driver [lindex $clock_pins 0]] getInst]
+  set input_net  [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
 dict for {name pins} $pins_of {
   set clock_pins [dict get $clock_pins_of $name]
   set target [expr {[dict get $input_group $name] ? $input_target : 0.0}]
@@ -314,6 +338,7 @@ dict for {name pins} $pins_of {
   set moves  {}
   for {set step 0} {$step < 4 && abs($offset - $target) > $skew_window} {incr step} {
     set driver [clock_driver [lindex $clock_pins 0]]
+    set old_net [[lindex $clock_pins 0] getNet]
     if {$offset > $target} {
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
@@ -323,7 +348,7 @@ dict for {name pins} $pins_of {
         $clock_pin disconnect
         $clock_pin connect $parent
       }
-      lappend moves up
+      set move up
     } else {
       set load_pins {}
       foreach clock_pin $clock_pins {
@@ -335,10 +360,18 @@ dict for {name pins} $pins_of {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $buffer_name -net_name $buffer_name
       [[lindex $clock_pins 0] getNet] setSigType CLOCK
-      lappend moves buffer
+      set move buffer
     }
     estimate_parasitics -placement
-    set offset [port_offset $pins]
+    set next [port_offset $pins]
+    if {abs($next - $target) >= abs($offset - $target)} {
+      undo_clock_move $clock_pins $move $old_net
+      estimate_parasitics -placement
+      lappend moves "$move undone"
+      break
+    }
+    set offset $next
+    lappend moves $move
   }
   lappend skew_lines [format "%-64s %8.1f ps %8.1f ps  %s" [string map {\\ {}} $name] $before $offset \
     [expr {[llength $moves] ? [join $moves ,] : "unchanged"}]]

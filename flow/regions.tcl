@@ -5,8 +5,13 @@
 
 # A cell that a stage adds belongs to no group. One that stands in a fenced
 # region joins it, or legalization would move it out of the fence.
+# Repair places a port's buffers on the pin, outside the core rows, so a
+# cell's centre is first brought into the core. Tested where it stood, a
+# retire input's hold buffer at the south pins joined no group, and the
+# legalizer moved it 60 to 140 um out of the south band.
 proc join_regions {} {
   set block [ord::get_db_block]
+  set core  [$block getCoreArea]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
@@ -14,6 +19,8 @@ proc join_regions {} {
     set box    [$inst getBBox]
     set x      [expr {([$box xMin] + [$box xMax]) / 2}]
     set y      [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x      [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y      [expr {min(max($y, [$core yMin]), [$core yMax])}]
     foreach region [$block getRegions] {
       foreach region_box [$region getBoundaries] {
         if {$x >= [$region_box xMin] && $x <= [$region_box xMax]
