@@ -352,6 +352,28 @@ dict for {net edges} $copy_edges {
   }
 }
 
+# The originals of the copied cells drive the shared reset net, whose loads
+# stand in every region, and they join the channel as well. Left free, the
+# multiplexer followed the landing buffers to 85 um and the net's root stood
+# at 315 um, so the reset ran half the die's height three times to the
+# landing buffers and missed setup by 43.8 ps after global routing.
+set placed_cells [dict create]
+foreach region $regions {
+  foreach inst $members($region) {
+    dict set placed_cells $inst 1
+  }
+}
+set joined_originals 0
+foreach inst [dict keys $copy_of] {
+  if {![dict exists $placed_cells $inst]} {
+    set master [$inst getMaster]
+    lappend members(control) $inst
+    set area(control) [expr {$area(control) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr joined_originals
+  }
+}
+puts [format "%-30s %10d" "Reset path originals joined" $joined_originals]
+
 # Placement gives each port a buffer, which stands in the region at its pin.
 set buffer_master [[ord::get_db] findMaster $buffer]
 set buffer_area [expr {[$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]

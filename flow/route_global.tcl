@@ -331,6 +331,9 @@ puts $file [join $timing_lines "\n"]
 close $file
 puts [read [open $reports/route_global_timing.txt]]
 
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/route_global_paths.txt
+
 # Detailed routing starts only when setup is nearly met, since it takes
 # about two hours here and cannot recover slack.
 set setup_floor -20.0
