@@ -625,6 +625,31 @@ measures them. Area is the standard cell area after that stage.
      - not run
      - not read
 
+   * - Top of the repaired RTL, hold buffers joined to their band and
+       the port balance undoing overshoots
+       (`Top routing of the repaired RTL`_)
+     - hz_top
+     - 579e51e
+     - global route, stopped on setup
+     - -43.8 after repair
+     - -1,326.9
+     - met after repair, 4,696 buffers
+     - not kept
+     - not run
+     - not read
+   * - Top of the repaired RTL, shared reset root in the channel
+       (`Top routing of the repaired RTL`_)
+     - hz_top
+     - cd257a0
+     - global route
+     - met after repair
+     - 0
+     - met after repair, 4,242 buffers
+     - 0
+     - not run
+     - not read
+
+.. _Top routing of the repaired RTL: top_repair_route.rst
 .. _Top layout of the repaired RTL: top_repair_layout.rst
 .. _Slice rebuilt and signed off again: slice_repair_signoff.rst
 .. _Port repair checks, bench, coverage and mutants: bench_port_repair.rst
