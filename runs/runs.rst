@@ -648,6 +648,17 @@ measures them. Area is the standard cell area after that stage.
      - 0
      - not run
      - not read
+   * - Top of the repaired RTL, routing bounded at iteration 16
+       (`Top routing of the repaired RTL`_)
+     - hz_top
+     - cd257a0
+     - route, extracted
+     - -42.4
+     - -61.5
+     - -39.8 ps at FF
+     - 0
+     - 13
+     - not read
 
 .. _Top routing of the repaired RTL: top_repair_route.rst
 .. _Top layout of the repaired RTL: top_repair_layout.rst

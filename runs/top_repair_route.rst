@@ -134,14 +134,56 @@ junction or among the retire pins.
 The route stage then started again from the same global routing
 database with ``ROUTE_END_ITER=16`` and the same 14 threads, so that it
 ends where the count first reached 13 and the ECO stage takes up the
-nets that remain. Its result is not part of this record.
+nets that remain. It repeated the first run's count at every iteration
+and ended at 13 violations after 66.3 minutes of detailed routing, with
+no antenna violation and 990,299 um of wire. Six of the 13 are spacing
+or shorts against VSS rails, six are against the pins of slices 1 and 6
+at their spine edges, and one is a short between two signal nets at the
+south pins (142.5, 1.5) um.
+
+The next table sets the routed and extracted top beside the sixth pass,
+the last routed top before the repair, as the route stage's timing
+sessions read them, one corner a session.
+
+======================================  ==============  ==============
+Figure                                  Sixth pass      Repaired RTL,
+                                                        cd257a0
+======================================  ==============  ==============
+Router violations, iteration 16 or 20   472 at 20       13 at 16
+Setup WNS at SS                         -48.3 ps        -42.4 ps
+Setup TNS at SS                         not read        -61.5 ps
+Hold WNS at FF                          -40.8 ps        -39.8 ps
+Hold TNS at FF                          not read        -358.7 ps
+Port registers from the mean, SS        not read        26.6 ps
+Slew or capacitance pins at SS          359             254
+======================================  ==============  ==============
+
+The worst setup path ends at ``slice_clear_far_reg`` in the register
+block and starts at ``table_ready_reg``. The worst hold path at FF runs
+from ``scan_in[3]`` to ``g_spine[2].u_landing_buffer.in_data[117]_reg``.
+The ECO stage, which repairs both on the extracted wires and reroutes
+the nets with violations, was started on this database.
+
+::
+
+   Startpoint: table_ready_reg (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: slice_clear_far_reg (rising edge-triggered flip-flop clocked by clk)
+                                -42.4   slack (VIOLATED)
+
+.. image:: img/hz_top_route_repair.png
+   :width: 30%
+   :alt: routed top of the repaired RTL
+
+The picture is the route stage's own (reports/route.png).
 
 Not run
 =======
 
-The routed database, routed timing, ECO, final database, GDS and the
-top's sign-off run of the repaired RTL are not part of this record. The
+The ECO, final database, GDS and the top's sign-off run of the
+repaired RTL are not part of this record. The
 router's last 8 violations were read from its report after iteration
-50, and the 6 after iteration 54 were not read one by one. The stages up
+50 and those of the bounded run from its final report. The 6 after
+iteration 54 of the first run were not read one by one. The slew pins'
+causes were not read. The stages up
 to global routing ran by hand at 7 threads, so ``make THREADS=8`` would
 not repeat them exactly.
