@@ -54,7 +54,7 @@ build/hz_slice/stamps/abstract: $(filter %.spef,$(call handoff,hz_slice))
 endif
 
 build/hz_top/stamps/eco build/hz_top/stamps/final: $(SLICE_VIEWS)
-build/hz_top/stamps/eco: flow/eco_hold_top.tcl
+build/hz_top/stamps/eco: flow/eco_hold_top.tcl flow/eco_clock_split.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
