@@ -3,6 +3,10 @@
 # Top hold repair on the extracted wires
 # ============================================================================
 
+# Clock leaves are split ahead of hold repair, which then times their
+# registers on the new leaves.
+source flow/eco_clock_split.tcl
+
 # Each hold buffer at the top reroutes its nets in the router's maze stage
 # over the whole grid, so the top takes at most 1% of its cells as hold
 # buffers. At 0.3% the repair stopped at its limit with 190 placed. The

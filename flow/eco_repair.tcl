@@ -123,10 +123,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$level eq "hz_top"} {
-  source flow/eco_clock_split.tcl
-}
-
 # The top's routed nets from the slices' outputs to the landing buffers
 # run longer than their global routes, and 254 pins exceeded the slew limit
 # at SS once they were extracted.
