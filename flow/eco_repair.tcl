@@ -205,7 +205,12 @@ foreach name [dict keys $touched] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The routed top's dense spots left the incremental router in its maze
+# stage for over 55 minutes without an end, so the reroute allows
+# congestion as the global routing stage does, and the detailed router
+# takes up what overflow remains.
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $reports/eco_congestion.rpt
 check_guide_layers
 
 # ----------------------------------------------------------------------------
