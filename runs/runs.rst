@@ -694,7 +694,30 @@ measures them. Area is the standard cell area after that stage.
      - 0
      - 3,464 after iteration 10
      - not read
+   * - Top on the new grid without the raster margin, routed to
+       iteration 16 (`Top routed on the new grid, with clock leaf split`_)
+     - hz_top
+     - a33f083
+     - route, extracted
+     - -94.9
+     - -154.1
+     - -17.8 ps at FF
+     - 0
+     - 113
+     - not read
+   * - Same top after the ECO with the clock leaf split, signoff run
+       (`Top routed on the new grid, with clock leaf split`_)
+     - hz_top
+     - b7f21f3
+     - ECO, extracted, GDS, signoff run
+     - -15.6
+     - -57.0
+     - -2.3 ps at FF, 103 buffers
+     - not read
+     - 85
+     - not read
 
+.. _Top routed on the new grid, with clock leaf split: top_grid_route.rst
 .. _Rebuild, top supply mesh and raster hold margin: rebuild_top_grid.rst
 .. _Top ECO on complete parasitics: top_eco_resumed.rst
 .. _Top routing of the repaired RTL: top_repair_route.rst
